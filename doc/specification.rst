@@ -73,9 +73,10 @@ placed count without taps. The routed top holds 899 hold buffers. About
 17,000 of the builder's placed cells are buffers for its wide selects, for
 the 90 ps limit on its 2,112 SRAM input pins and for the scan-enable tree.
 The estimates add up to about 112,000 cells with four engines. The block
-holds 24 SRAMs. The specification's ceilings bar the synthesized cells at
-twice each estimate: 40,000 for the engine, 44,000 for the builder and
-20,000 for the top. Every level's synthesis is within its ceiling. The
+holds 24 SRAMs. The specification's ceilings bar the synthesized cells:
+25,240 for the engine, twice its 12,620 cells at 1,024 connections, and
+twice the estimate for the others, 44,000 for the builder and 20,000 for
+the top. Every level's synthesis is within its ceiling. The
 ceilings do not apply to the placed and routed counts, which include the
 buffers that layout adds. The routed builder holds 62,162 cells.
 

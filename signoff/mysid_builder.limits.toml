@@ -32,3 +32,8 @@ macro_mw = { fakeram7_64x256 = 2.0 }
 [[goal]]                           # descriptor accepted to first beat, 64-byte frame, MAC ready
 figure = "bench_latency_cycles"
 max = 16
+
+[[goal]]                           # outline from the frozen netlist and the utilization target: 160.758 x 204.12 um, 32,814 um2
+figure = "die_area_um2"
+min = 32480
+max = 32850

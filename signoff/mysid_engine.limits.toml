@@ -1,7 +1,7 @@
 # Mysid-TG session engine: limits of the specification
 kind = "block"
 kit = "asap7"
-cells = 40000                      # ceiling: twice the engine's estimate of 20,000
+cells = 25240                      # ceiling: twice the engine's 12,620 cells at 1,024 connections
 
 [limits]
 size_ratio = 1.0                   # the ceiling above is the bar
@@ -28,3 +28,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x128 = 3.0 }
+
+[[goal]]                           # outline from the frozen netlist and the utilization target: 123.066 x 92 um, 11,322 um2
+figure = "die_area_um2"
+min = 11210
+max = 11330

@@ -64,3 +64,8 @@ top_supply_layer = "M7"
 [[goal]]                           # one 64-byte beat a cycle with minimum-size frames
 figure = "bench_mac_gbps"
 min = 544.0
+
+[[goal]]                           # outline from the frozen netlist and the utilization target: 437.94 x 218.97 um, 2:1, 95,896 um2
+figure = "die_area_um2"
+min = 94930
+max = 95990

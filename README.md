@@ -45,7 +45,7 @@ typical-only SRAM model, so those figures are estimates.
 | descriptor accepted to first beat | at most 16 cycles | | 11 cycles | | builder bench `+test=latency` |
 | mutants caught (all, control) | 26 of 30, 14 of 20 | 29, 20 | 28, 19 | 28, 19 | `make bench` |
 | line and branch coverage | 90% | 100%, 100% | 100%, 100% | 100%, 99.8% | `make bench` |
-| synthesized cells (estimate; ceiling) | 20,000 / 22,000 / 10,000; 40,000 / 44,000 / 20,000 | 12,620 | 38,853 | 14,268 | whole sign-off runs |
+| synthesized cells (estimate; ceiling) | 20,000 / 22,000 / 10,000; 25,240 / 44,000 / 20,000 | 12,620 | 38,853 | 14,268 | whole sign-off runs |
 | die | 2:1 top from the partitions | 123.1 x 92 um | 160.8 x 204.1 um | 437.9 x 219.0 um | layouts |
 
 `CONNECTIONS` stays at 1,024: the engine synthesizes to about 12,600 cells
