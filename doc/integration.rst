@@ -12,41 +12,80 @@ Mysid-TG specification.
 Views
 =====
 
-Every level is to be delivered as A0 and B0 with the following views, built
-from the repository by its Makefile:
+Every level is handed over as revision A0 and as revision B0, each with its
+routed database, its GDS and the views below. You build the views of both
+revisions with ``make handoff``, or one revision and level at a time with
+``make handoff-a0``, ``make handoff-b0`` or ``make handoff-a0-mysid_tg``.
+They are written to ``build/handoff/REVISION/LEVEL/`` and are not kept in
+the repository. Each level and revision is rebuilt only when the content of
+its database, netlist, GDS, constraints or the scripts that write the views
+changes, and a missing input stops the target with the files it lacks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 28 72
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - layout of the level with its partitions merged in
-   * - LEF
-     - abstract with pins and blockages, M1 to M7 for ``mysid_tg``
-   * - Liberty
-     - timing model at the slow, typical and fast corners
-   * - netlist
-     - routed Verilog netlist with scan inserted
-   * - SPEF
-     - parasitics of the routed level
-   * - SDC
-     - constraints of each mode, ``func`` and ``shift``
+   * - ``LEVEL.gds``
+     - final layout, with the partitions' own layouts merged into
+       ``mysid_tg``
+   * - ``LEVEL.lef``
+     - abstract with pins and blockages over every layer that the level
+       uses, M1 to M7 for ``mysid_tg`` and M1 to M6 for the partitions
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model at SS, TT and FF in ``func``
+   * - ``LEVEL.v``
+     - final netlist with scan, without tap and filler cells
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - parasitics of the level's own nets
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode, written out resolved
 
-The SRAMs have a typical view only, so every timing figure of an SRAM path
-in these views is an estimate. So far the build writes the partitions'
-abstracts and their timing views at the three corners, from their routed
-databases and parasitics, for the top's own flow. The hand-off views of the
-routed levels are not yet built.
+Read the views as follows:
+
+* Each timing model is written in a session that holds only its own
+  corner, because with several corners loaded the fast model takes the
+  slow clock-to-output. It is written from the functional constraints
+  without the port driver, so that no driver delay is counted into its
+  arcs. The arcs start at the ``clk`` pin and contain the block's own
+  clock tree. The command inputs of ``mysid_tg``, for example, need about
+  310 ps of hold after the edge at the ``clk`` pin at SS, because the
+  registers behind them are clocked about 420 ps after that pin. Time
+  ``shift`` with its SDC on the netlist.
+* The timing model of ``mysid_tg`` leaves out the path exceptions that
+  name an end point, among them the bounds on the ring crossings. Time
+  those paths with the SDC of the mode.
+* The partitions' timing models carry a 90 ps transition limit on every
+  signal pin, which the top meets on the nets to and from them.
+* The SPEF files come from the extraction rules of the ASAP7 platform,
+  which has one set for every corner, so the three files are the same, as
+  they are in sign-off. The SPEF of ``mysid_tg`` ends at the partitions'
+  pins. For a flat analysis read each partition's SPEF under its instance
+  (``u_engine0`` to ``u_engine3`` and ``u_builder``), and all three
+  netlists.
+* Each SDC is the level's constraints read with the mode set and written
+  out, so that it needs no helper script. It keeps the case analysis of the
+  mode, the port drivers and loads, and the port budgets. The budgets name
+  the reference register that the slow corner picks, as described in
+  section Port budgets.
+* B0's constraints are A0's followed by the overlay of the ECO, and its
+  timing models of ``mysid_tg`` are written against the B0 partitions'
+  views.
+
+The SRAMs have a typical view only, so every timing figure of a path
+through an SRAM is an estimate. The slack, transition, insertion and skew
+of every level, revision, mode and corner are given in the run record
+Timing summary, which ``make timing-summary`` writes from the whole
+sign-off runs and the project's own checks.
 
 Placement
 =========
 
 ``mysid_tg`` is a 2:1 rectangle of 437.94 x 218.97 um (95,896
-um\ :sup:`2`). Place it with its
-west edge toward the command source and its east edge toward the MAC. It
-uses M1 to M7, so keep your own routing over the block on M8 and above.
+um\ :sup:`2`). Place it with its west edge toward the command source and
+its east edge toward the MAC. It uses M1 to M7, so keep your own routing
+over the block on M8 and above.
 
 .. list-table::
    :header-rows: 1
@@ -90,10 +129,8 @@ Clocks
      - asynchronous to ``clk``, in both modes
 
 The block's insertion delay from its ``clk`` pin to every flop and SRAM is
-at most 595 ps at every corner, with at most 100 ps of skew. Balance your
-clock tree so that the ``clk`` pin of every Mysid-TG is reached together
-with the MAC it serves and with the neighbouring ports. The block spends its
-insertion as follows:
+at most 595 ps at every corner, with at most 100 ps of skew. It is shared
+out as follows:
 
 .. list-table::
    :header-rows: 1
@@ -108,19 +145,48 @@ insertion as follows:
    * - total to every flop and SRAM
      - at most 595 ps
 
-The routed partitions reach a mean insertion of 280 ps (engine) and 282 ps
-(builder) at SS, and 146 ps and 164 ps at FF. The routed top clocks its
-own registers at 401 to 434 ps at SS. Across all three levels the final
-layout reaches 507 ps of insertion and 70.5 ps of skew at SS, and 299 ps and
-45.7 ps at FF (``make check-clock-insertion``). The final
-figures are given in the timing summary delivered with each revision.
+Treat each Mysid-TG as a clock sink with its own insertion, and balance
+your tree so that the block's port registers are clocked together with the
+registers of the MAC and of the command source. The ``clk`` pin must then
+be reached earlier than those registers by the block's mean arrival at its
+port registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - mean arrival after the pin
+     - SS
+     - TT
+     - FF
+   * - ``clk``, top registers
+     - 422 ps
+     - 308 ps
+     - 244 ps
+   * - ``ring_clk``, ring registers
+     - 239 ps
+     - 176 ps
+     - 140 ps
+
+These are figures of the whole sign-off run of the A0 top, and the run
+record Timing summary gives the ``clk`` ones with their run for every
+level. B0 keeps A0's clock tree, so they hold for B0 too.
+
+Across all three levels, the project's own clock check
+(``make check-clock-insertion``) reads 506.8 ps of insertion and 70.5 ps
+of skew at SS, and 298.6 ps and 45.7 ps at FF, on the A0 layouts. It also
+finds two shares of the table missed: the partitions' mean insertions lie
+18.3 ps apart at SS against 10 ps, and the top's own flops spread 33.4 ps
+at SS against 20 ps. Both are within the 100 ps total.
 
 Port budgets
 ============
 
 Every budget counts from the mean clock arrival at the block's registers,
 with every input driven by ``BUFx4_ASAP7_75t_R`` and every output loaded
-with 4 fF. Your side must meet the external delay below.
+with 4 fF. In the SDC of each mode, that arrival is the clock pin of the
+register nearest the mean at the slow corner, named with
+``-reference_pin``. Your side must meet the external delay below.
 
 .. list-table::
    :header-rows: 1
@@ -156,66 +222,33 @@ with 4 fF. Your side must meet the external delay below.
      - south
      -
      - asynchronous
-     - synchronized inside
-
-Power
-=====
-
-The block has the supplies VDD and VSS only. Its supply pins are M7 straps
-over the whole block, which feed the partitions' M6 supply pins and the M5
-and M6 straps below them. Connect your grid to every M7 strap.
-
-The static IR drop limit of 3% per rail is shared out as 2% in the top and
-1% in each partition, so the 3% is reached at the block's M7 pins. Your grid
-must deliver the supply at those pins with its own drop accounted for
-outside this budget. The block's power estimate counts 3 mW for each of the
-16 connection SRAMs and 2 mW for each of the 8 builder SRAMs, and rests on
-their typical-only models.
-
-Scan
-====
-
-Scan is full, and the longest chain holds 919 flops (a builder chain), so a
-load takes 919 shift cycles at 100 MHz. ``scan_in`` and ``scan_out`` are 42
-bits wide:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 25 50
-
-   * - bits
-     - chains
-     - level and clock
-   * - 0 to 19
-     - 5 per engine, 4 x 538 and 534 flops
-     - ``u_engine0`` on bits 0 to 4, up to ``u_engine3`` on bits 15 to 19,
-       ``clk``
-   * - 20 to 31
-     - 12, 11 x 919 and 914 flops
-     - ``u_builder``, ``clk``
-   * - 32 to 40
-     - 9
-     - top, ``clk``
-   * - 41
-     - 1
-     - top, ``ring_clk``
-
-In ``shift`` set ``scan_en`` and ``test_mode`` to 1 and run both clocks at
-100 MHz. A chain never mixes ``clk`` and ``ring_clk`` flops. In ``func``
-tie ``scan_en`` and ``test_mode`` to 0.
+     - synchronized inside, bound to one ``clk`` period
 
 Resets
 ======
 
-``rst_n`` resets the core and ``ring_rst_n`` the node's register ring logic.
-Both are asserted asynchronously and synchronized inside, so they may come
-from any source, but each needs its clock running to take effect. Hold each
-low for at least four cycles of its clock. The two resets are independent,
-and the effect of each one alone is given in the Mysid-TG interface, section
-Resets.
+``rst_n`` resets the core and ``ring_rst_n`` the node's register ring
+logic. Both are asserted asynchronously and synchronized inside, so they
+may come from any source, but each needs its clock running to take effect.
+Hold each low for at least four cycles of its clock. The effect of each one
+alone is given in the Mysid-TG interface, section Resets.
 
-After ``rst_n`` rises, the engines clear their connection records, which
-takes about 270 ``clk`` cycles. ``cmd_ready`` stays low until then.
+The two resets are independent, and either may rise first. After power-up,
+bring the block up in this order:
+
+#. Start ``clk`` and ``ring_clk``, with ``scan_en`` and ``test_mode`` at 0.
+#. Assert ``rst_n`` and ``ring_rst_n`` together.
+#. Release both. Send the first ring header at least five ``ring_clk``
+   cycles after ``ring_rst_n`` rises, or repeat any header that returns with
+   taken clear.
+#. Read STATUS until bit 2 (core in reset) is clear. The engines clear
+   their connection records in about 270 ``clk`` cycles after ``rst_n``
+   rises, and ``cmd_ready`` stays low until then.
+#. Write every template, then set CONTROL.enable.
+#. Send commands once ``cmd_ready`` is high.
+
+A later core reset alone keeps the templates, CONTROL and the ring state,
+and a later ring reset alone clears CONTROL, so set enable again after it.
 
 Register ring
 =============
@@ -231,6 +264,129 @@ position ``n`` of the chain (0 to 7) by a hop count of ``n``.
 ``ring_clk`` and ``ring_rst_n`` may be shared by all eight blocks. A block in
 ring reset still passes every word on, so one block's ring reset never cuts
 the ring.
+
+Scan
+====
+
+Scan is full. ``scan_in`` and ``scan_out`` are 42 bits wide, and bit ``k``
+of each belongs to chain ``k``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 14 14
+
+   * - bits
+     - level
+     - flops per chain
+     - clock
+     - ``scan_out``
+   * - 0 to 19
+     - ``u_engine0`` on 0 to 4, up to ``u_engine3`` on 15 to 19
+     - 538, 538, 538, 538, 534 in each engine
+     - ``clk``
+     - true
+   * - 20 to 30
+     - ``u_builder``
+     - 919
+     - ``clk``
+     - inverted
+   * - 31
+     - ``u_builder``
+     - 914
+     - ``clk``
+     - true
+   * - 32 to 40
+     - top
+     - 788, and 786 on bit 40
+     - ``clk``
+     - true
+   * - 41
+     - top
+     - 606
+     - ``ring_clk``
+     - true
+
+The last column tells whether a bit shifted in at ``scan_in`` comes out
+true or inverted at ``scan_out``, since the scan flops have an inverting
+output. The lengths and polarities are those of the scan shift run of the
+routed A0 netlists (``make scan-mysid_tg``). Check the B0 netlists by the
+same run before you use A0's patterns on B0. The longest chain holds 919
+flops, so a load takes 919 shift cycles.
+
+In ``shift``, set ``scan_en`` and ``test_mode`` to 1, run both clocks at
+100 MHz and hold both resets inactive. A chain never mixes ``clk`` and
+``ring_clk`` flops. In ``func``, tie ``scan_en`` and ``test_mode`` to 0.
+
+Power
+=====
+
+The block has the supplies VDD and VSS only. Its supply pins are M7 straps
+over the whole block, which feed the partitions' M6 supply pins and the M5
+and M6 straps below them. Connect your grid to every M7 strap.
+
+The static IR drop limit of 3% per rail is shared out as 2% in the top and
+1% in each partition, and the 3% is reached at the block's M7 pins. Your
+grid must deliver the supply at those pins, with its own drop counted
+outside this budget. The whole sign-off runs of the A0 levels give, at TT:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 22 22
+
+   * - level
+     - activity
+     - power
+     - IR drop, VDD and VSS
+   * - ``mysid_engine``
+     - its own bench run ``bank_hazard``
+     - 28.1 mW
+     - 0.71%, 0.63% of 1%
+   * - ``mysid_builder``
+     - its own bench run ``latency``
+     - 52.2 mW
+     - 0.63%, 0.76% of 1%
+   * - ``mysid_tg``
+     - the top bench run ``workload``, 544 Gb/s
+     - 169.5 mW
+     - 1.71%, 1.77% of 2%
+
+The top's figure counts each partition with the power of its own run
+(164.5 mW for the five), so the top's own logic takes 5.0 mW at the
+workload. The top's largest drop, 1.77% on VSS, lies at ``u_engine0``.
+Added to the largest partition drop, the builder's 0.76%, it gives at most
+2.5% of the 3%. Power and drop count 3 mW for each of the 16 connection
+SRAMs and 2 mW for each of the 8 builder SRAMs, and rest on their
+typical-only models, so they are estimates. The figures are from the whole
+sign-off runs listed under Sign-off runs in the run records.
+
+B0
+==
+
+B0 is an ECO on the routed A0 databases of every level. It raises the hold
+uncertainty from 5 to 10 ps and lowers the transition limit of data nets
+from 120 to 90 ps, and keeps 60 ps on clock nets. The clock trees, macros,
+pins, outlines and power grids are frozen, and at most 3% of each level's
+instances change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - B0 against A0
+   * - GDS, netlist, SPEF
+     - changed by the ECO's buffers and resized cells
+   * - LEF
+     - same outline, pins and blockages
+   * - Liberty
+     - new arcs from the ECO, same clock pin and insertion
+   * - SDC
+     - A0's constraints with the hold uncertainty and the transition limit
+       above, and the same port budgets
+
+Your floorplan, power grid and clock tree for A0 therefore serve B0 as
+well. B0's timing figures are given in the run record Timing summary once
+its sign-off runs exist.
 
 The controller
 ==============
