@@ -91,8 +91,9 @@ check-cell-mix-%:
 
 check-utilization: $(foreach level,$(CHECK_PARTITIONS),check-utilization-$(level))
 check-utilization-%:
-	@echo "utilization of $*"
-	@$(PYTHON) scripts/utilization.py --def $(call check_results,$*)/6_final.def $(call check_lefs,$*) \
+	@echo "utilization of $* after placement and repair, and routed"
+	@$(PYTHON) scripts/utilization.py --placed $(call check_results,$*)/3_place.def \
+	  --routed $(call check_results,$*)/6_final.def $(call check_lefs,$*) \
 	  --target $(CHECK_UTILIZATION_$*) --tolerance $(CHECK_UTILIZATION_TOLERANCE)
 
 # Show that every check fails on a bad input
@@ -120,8 +121,8 @@ fault-cell-mix:
 	@$(PYTHON) scripts/cell_mix.py --def $(FAULT_CASES)/case_layout.def $(call check_lefs,case) \
 	  --hold-limit $(CHECK_HOLD_AREA) --slvt-limit $(CHECK_SLVT_SHARE)
 fault-utilization:
-	@$(PYTHON) scripts/utilization.py --def $(FAULT_CASES)/case_layout.def $(call check_lefs,case) \
-	  --target $(CHECK_UTILIZATION_mysid_engine) --tolerance $(CHECK_UTILIZATION_TOLERANCE)
+	@$(PYTHON) scripts/utilization.py --placed $(FAULT_CASES)/case_layout.def --routed $(FAULT_CASES)/case_layout.def \
+	  $(call check_lefs,case) --target $(CHECK_UTILIZATION_mysid_engine) --tolerance $(CHECK_UTILIZATION_TOLERANCE)
 
 check-faults:
 	@mkdir -p $(CHECKS_DIR)/logs

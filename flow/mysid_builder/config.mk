@@ -21,6 +21,12 @@ export ADDITIONAL_LIBS += $(MACRO_LIB_DIR)/fakeram7_64x256.lib
 export DIE_AREA = 0 0 160.758 204.12
 export CORE_AREA = 1.08 0.54 159.678 203.58
 
+# Scan chains
+# The chains are stitched gate by gate. Stitched by location, 4,991 of the
+# 11,011 shift steps crossed between clock branches, and hold repair put
+# some 3,000 buffers on scan inputs to cover the skew between them.
+export SCAN_CHAIN_ORDER = gate
+
 # East strip for the MAC output registers, between the buffer column and the pins
 export MAC_STRIP_WIDTH = 8.0
 

@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 930 "no clock port found for [$inst getName]"
   }
   lassign [$inst getLocation] x y
-  dict lappend flops $port [list $inst $x $y]
+  dict lappend flops $port [list $inst $x $y [[$inst findITerm CLK] getNet]]
 }
 
 # Find the scan ports
@@ -79,8 +79,52 @@ if { $given > $chains } {
   utl::error FLW 932 "[dict size $flops] clocks need more than $chains chains"
 }
 
-# Order each clock's flops in columns, then snake through each column
-# A chain takes one column, so it stays compact and its wires short.
+# Snake through flops in bands
+proc snake { flops along across } {
+  set width [expr { max(1, int(ceil(sqrt([llength $flops])))) }]
+  set flops [lsort -integer -index $across $flops]
+  set order {}
+  for { set band 0 } { $band * $width < [llength $flops] } { incr band } {
+    set piece [lsort -integer -index $along [lrange $flops [expr { $band * $width }] [expr { ($band + 1) * $width - 1 }]]]
+    if { $band % 2 } { set piece [lreverse $piece] }
+    lappend order {*}$piece
+  }
+  return $order
+}
+
+# Order flops by clock gate, gates west to east
+# A chain that steps between two gated branches sees their skew on a path
+# with no logic, which hold repair mends with buffers. Within a gate the
+# flops go as a snake, so the chain meets each gate once.
+proc gate_order { flops } {
+  set gates [dict create]
+  foreach flop $flops {
+    dict lappend gates [lindex $flop 3] $flop
+  }
+  set keyed {}
+  dict for { net members } $gates {
+    set sum 0
+    foreach flop $members { incr sum [lindex $flop 1] }
+    lappend keyed [list [expr { $sum / double([llength $members]) }] $members]
+  }
+  set order {}
+  foreach entry [lsort -real -index 0 $keyed] {
+    lappend order {*}[snake [lindex $entry 1] 2 1]
+  }
+  return $order
+}
+
+# Choose how chains follow the flops
+# By location, each chain takes one column of the clock's flops and snakes
+# through it. By gate, the clock's flops are cut in gate order.
+set chain_order location
+if { [info exists ::env(SCAN_CHAIN_ORDER)] } { set chain_order $::env(SCAN_CHAIN_ORDER) }
+if { $chain_order ni { location gate } } {
+  utl::error FLW 934 "SCAN_CHAIN_ORDER is '$chain_order', not location or gate"
+}
+puts "scan chains ordered by $chain_order"
+
+# Cut each clock's flops into its chains
 set chain 0
 set lengths {}
 dict for { port list } $flops {
@@ -89,16 +133,15 @@ dict for { port list } $flops {
   if { $length > $limit } {
     utl::error FLW 933 "clock $port needs chains of $length flops, over $limit"
   }
-  set list [lsort -integer -index 1 $list]
+  if { $chain_order eq "gate" } {
+    set list [gate_order $list]
+  } else {
+    set list [lsort -integer -index 1 $list]
+  }
   for { set part 0 } { $part < $count } { incr part } {
-    set column [lrange $list [expr { $part * $length }] [expr { ($part + 1) * $length - 1 }]]
-    set width [expr { max(1, int(ceil(sqrt([llength $column])))) }]
-    set column [lsort -integer -index 2 $column]
-    set order {}
-    for { set band 0 } { $band * $width < [llength $column] } { incr band } {
-      set piece [lsort -integer -index 1 [lrange $column [expr { $band * $width }] [expr { ($band + 1) * $width - 1 }]]]
-      if { $band % 2 } { set piece [lreverse $piece] }
-      lappend order {*}$piece
+    set order [lrange $list [expr { $part * $length }] [expr { ($part + 1) * $length - 1 }]]
+    if { $chain_order eq "location" } {
+      set order [snake $order 1 2]
     }
 
     # Keep a synchronizer's first stage off the end of a chain
