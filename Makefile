@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/top.mk
 include tools/sim.mk
 include scripts/checks.mk
+include eco/eco.mk
 include flow/handoff.mk
 
 # Model checking of the credit link and the engine pipeline
