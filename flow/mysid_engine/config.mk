@@ -26,3 +26,8 @@ export CORE_AREA = 1.08 0.54 121.986 91.26
 # under the partition's share of 250 to 300 ps. A buffer at its root adds
 # some 40 ps.
 export CLOCK_ROOT_BUFFERS = 1
+
+# A clock gate on the root net gets a driver of its own before the SRAM
+# clocks and the repair, so that the global router keeps the root net on
+# the clock layers.
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/mysid_engine/clock_gates.tcl
