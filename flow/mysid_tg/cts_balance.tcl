@@ -280,36 +280,64 @@ foreach branch_master $::env(TOP_BRANCH_BUFFERS) {
 }
 
 # Choose the root chain and each partition's branch
-# Each choice is judged by its worse corner, against the registers' mean
-# plus the aim. A longer root chain is kept only where it takes the worst
-# miss over the partitions down by more than TOP_ROOT_BUFFER_GAIN, since
+# The engines and the builder differ in their ratio of slow to fast
+# insertion, so no branch holds every partition at the registers' mean plus
+# the aim at both corners. For each root length a grid of targets around
+# that aim is tried, each partition takes the branch nearest the target at
+# its worse corner, and the result is scored by the partitions' mismatch
+# plus half the worst miss of the aim. A longer root chain is kept only
+# where it takes the score down by more than TOP_ROOT_BUFFER_GAIN, since
 # every buffer there adds to the insertion and to its derate.
-set aim $::env(TOP_PARTITION_AIM)
-set best ""
-dict for { length register } $register_times {
-  set worst 0
+proc pick_branches { partition_times targets } {
   set picks [dict create]
   dict for { inst choices } $partition_times {
     set pick ""
     dict for { choice times } $choices {
-      set misses [lmap time $times base $register { expr { $time - $base - $aim } }]
-      set miss [tcl::mathfunc::max {*}[lmap value $misses { expr { abs($value) } }]]
-      if { $pick eq "" || $miss < [lindex $pick 0] } { set pick [list $miss $choice $misses] }
+      set miss [tcl::mathfunc::max {*}[lmap time $times target $targets { expr { abs($time - $target) } }]]
+      if { $pick eq "" || $miss < [lindex $pick 0] } { set pick [list $miss $choice $times] }
     }
     dict set picks $inst $pick
-    set worst [expr { max($worst, [lindex $pick 0]) }]
   }
-  if { $best eq "" || $worst < [lindex $best 0] - $::env(TOP_ROOT_BUFFER_GAIN) } {
-    set best [list $worst $length $picks]
+  return $picks
+}
+
+set aim $::env(TOP_PARTITION_AIM)
+set reach $::env(TOP_PARTITION_REACH)
+set best ""
+dict for { length register } $register_times {
+  set length_best ""
+  for { set slow_shift -$reach } { $slow_shift <= $reach } { incr slow_shift } {
+    for { set fast_shift -$reach } { $fast_shift <= $reach } { incr fast_shift } {
+      set targets [lmap base $register shift [list $slow_shift $fast_shift] { expr { $base + $aim + $shift } }]
+      set picks [pick_branches $partition_times $targets]
+      set mismatch 0
+      set worst 0
+      foreach index { 0 1 } base $register {
+        set times [lmap pick [dict values $picks] { lindex $pick 2 $index }]
+        set mismatch [expr { max($mismatch, [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]) }]
+        foreach time $times { set worst [expr { max($worst, abs($time - $base - $aim)) }] }
+      }
+      set score [expr { $mismatch + 0.5 * $worst }]
+      if { $length_best eq "" || $score < [lindex $length_best 0] } {
+        set length_best [list $score $length $picks $mismatch $worst]
+      }
+    }
+  }
+  puts [format "%d root buffers: partitions %.1f ps apart, worst miss of the aim %.1f ps" \
+    $length [lindex $length_best 3] [lindex $length_best 4]]
+  if { $best eq "" || [lindex $length_best 0] < [lindex $best 0] - $::env(TOP_ROOT_BUFFER_GAIN) } {
+    set best $length_best
   }
 }
-lassign $best worst length picks
+lassign $best score length picks
 while { [llength $root_chain] > $length } {
   shorten_root_chain
 }
 puts "kept [llength $root_chain] root buffers"
+set register [dict get $register_times $length]
 dict for { inst pick } $picks {
-  lassign $pick miss choice misses
+  lassign $pick miss choice times
+  set misses [lmap time $times base $register { expr { $time - $base - $aim } }]
   lassign $choice branch_master delay_master count master
   foreach buffer [dict get $branch_buffers $inst] { $buffer swapMaster [[ord::get_db] findMaster $branch_master] }
   for { set index 0 } { $index < $count } { incr index } {
@@ -330,8 +358,8 @@ detailed_placement
 global_connect
 
 # Read the constraints again and repair at both corners
-source [file dirname [info script]]/constraints_after_tree.tcl
 estimate_parasitics -placement
+source [file dirname [info script]]/constraints_after_tree.tcl
 puts "timing after the tree, before repair"
 report_wns -digits 1
 report_tns -digits 1

@@ -1,6 +1,10 @@
 # Top global route preparation
 
-# Read the constraints with the tree built
+# Read the constraints with the tree built, on placement estimates
+# The clock wires are estimated on M5 as at the tree, so that the
+# reference register of the port budgets is the one the tree was built for.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 source [file dirname [info script]]/constraints_after_tree.tcl
 
 # Give the upper layers more of their tracks

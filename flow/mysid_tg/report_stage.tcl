@@ -9,7 +9,6 @@ set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 puts "report of $stage with $::env(REPORT_PARASITICS) parasitics"
-source $::env(TOP_SCRIPTS_DIR)/constraints_after_tree.tcl
 
 # Read the parasitics
 # Extracted wires are read once for each corner, since a single read left
@@ -28,6 +27,9 @@ switch $::env(REPORT_PARASITICS) {
     }
   }
 }
+
+# Read the constraints on these wires
+source $::env(TOP_SCRIPTS_DIR)/constraints_after_tree.tcl
 
 # Report setup at the slow corner and hold at the fast one
 puts "setup, slow corner"

@@ -15,7 +15,9 @@ export TOP_SDC = $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).sdc
 # buffer from these lists. The partitions aim 20 ps after the top's
 # registers on placement estimates, because the global routes lengthen the
 # top's tree by about 15 ps and the scan inputs of the north engines, which
-# cross a south engine from their ports, need a few more.
+# cross a south engine from their ports, need a few more. The branches are
+# chosen together, against targets up to TOP_PARTITION_REACH ps from that
+# aim at each corner, so that the partitions keep to one another first.
 export TOP_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export TOP_PARTITION_BUFFER = BUFx6f_ASAP7_75t_R
 export TOP_TRUNK_SPACING = 60
@@ -28,6 +30,7 @@ export TOP_ROOT_BUFFERS_MAX = 12
 export TOP_ROOT_BUFFER_GAIN = 3
 export TOP_BRANCH_DELAY_MAX = 3
 export TOP_PARTITION_AIM = 20
+export TOP_PARTITION_REACH = 12
 
 # Repair at both corners
 # Hold is repaired to 11 ps beyond the 5 ps uncertainty, as in the
@@ -44,6 +47,14 @@ export CAP_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/grt_prepare.tcl
 export TOP_UPPER_LAYER_ADJUSTMENT = 0.05
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/grt_repair.tcl
+
+# Register tree balance on the global routes
+# A group of the top's flops more than 10 ps ahead of their mean gets one
+# of these delay buffers ahead of its clock gate or leaf buffer. The
+# quickest of them adds about 15 ps at SS.
+export TOP_TREE_EARLY = 10
+export TOP_TREE_DELAY_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L \
+  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
 
 # Finishing
 # The partitions' layouts are merged into the top's GDS. The SRAM views

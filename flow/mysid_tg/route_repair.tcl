@@ -2,6 +2,9 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
+
+# Read the constraints on the routed wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 source [file dirname [info script]]/constraints_after_tree.tcl
 
 # Repair setup, hold and transitions on extracted wires
