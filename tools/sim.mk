@@ -5,7 +5,11 @@ SIM = poppy sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --build-
 LAYOUT_EXE ?= $(shell command -v laypnr)
 PYTHON ?= python3
 
-DFT_DIR = build/dft
+# Revision of the netlists
+# B0 reads build/NAME_b0 and writes to build/dft_b0.
+REVISION ?= a0
+DFT_SUFFIX = $(if $(filter b0,$(REVISION)),_b0)
+DFT_DIR = build/dft$(DFT_SUFFIX)
 DFT_LEVELS = mysid_engine mysid_builder mysid_tg
 DFT_CELLS = $(DFT_DIR)/cells/asap7.v
 DFT_CELL_SOURCE = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -18,7 +22,7 @@ dft_models_mysid_tg = $(dft_models_mysid_engine) $(dft_models_mysid_builder)
 dft_clocks_mysid_tg = --clock 41=ring_clk
 
 # The routed netlist where it exists, else one written from the placed database
-dft_results = build/$(1)/results/asap7/$(1)/base
+dft_results = build/$(1)$(DFT_SUFFIX)/results/asap7/$(1)/base
 dft_netlist = $(or $(wildcard $(call dft_results,$(1))/6_final.v),$(DFT_DIR)/$(1)/3_place.v)
 dft_netlists = $(call dft_netlist,$(1)) $(foreach block,$(dft_blocks_$(1)),$(call dft_netlist,$(block)))
 dft_stage = $(if $(wildcard $(call dft_results,$(1))/6_final.v),routed,placed)
