@@ -4,8 +4,16 @@ LEVELS = mysid_engine mysid_builder mysid_tg
 SIGNOFF ?= signoff
 SIGNOFF_THREADS ?= 4
 SOURCE_CHECKS ?= lock,design,bench,mutants,coverage
+REVISION ?= a0
 
-.PHONY: all ci test model bench early check-floorplan layouts signoff signoff-levels clean
+# Constraint overlays of the B0 levels
+# Each B0 level reads its own SDC and then its overlay. These names stand
+# until the ECO's make include sets its own.
+B0_SDC_OVERLAY_mysid_engine ?= eco/constraints/mysid_engine_b0.sdc
+B0_SDC_OVERLAY_mysid_builder ?= eco/constraints/mysid_builder_b0.sdc
+B0_SDC_OVERLAY_mysid_tg ?= eco/constraints/mysid_tg_b0.sdc
+
+.PHONY: all ci test model bench early check-floorplan layouts signoff signoff-summary clean
 all: ci
 
 include flow/flow.mk
@@ -24,7 +32,8 @@ bench: $(foreach level,$(LEVELS),bench-$(level))
 
 bench-%:
 	@echo "source checks of $*: $(SOURCE_CHECKS)"
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS) --only $(SOURCE_CHECKS) --out build/signoff/$*.sources
+	$(SIGNOFF) run signoff/$*.toml -j $(or $(SIGNOFF_THREADS_$*),$(SIGNOFF_THREADS)) --only $(SOURCE_CHECKS) \
+	  --out build/signoff/$*.sources
 
 # Sign-off command on constraints and taps before routing
 early: early-mysid_engine early-mysid_builder early-mysid_tg
@@ -47,37 +56,129 @@ check-floorplan: build/mysid_engine/globalplace.done
 	$(PYTHON) scripts/check_floorplan.py --level mysid_engine --def $(mysid_engine_RESULTS)/3_3_place_gp.def
 
 # Continuous integration
+# The source checks of the three levels and the flow share no files, so they
+# run side by side. The top's mutants take most of the time, so its source
+# checks get the most threads. The early checks of the top wait for the
+# views of the placed partitions.
+CI_JOBS ?= 6
+SIGNOFF_THREADS_mysid_engine ?= 2
+SIGNOFF_THREADS_mysid_builder ?= 4
+SIGNOFF_THREADS_mysid_tg ?= 8
+
 ci test:
-	$(MAKE) bench
-	$(MAKE) ci-flow
-	$(MAKE) check-floorplan
-	$(MAKE) early PARTITION_VIEW_STAGE=3_place
+	$(MAKE) -j $(CI_JOBS) --output-sync=target bench ci-flow check-floorplan early PARTITION_VIEW_STAGE=3_place
 	@echo "continuous integration checks passed"
 
-# Every level from a clean checkout to GDS, then the whole sign-off runs,
-# partitions first, and the project's own checks
-SIGNOFF_LEVEL_THREADS ?= 6
-
 layouts:
-	$(MAKE) final-mysid_engine final-mysid_builder
+	$(MAKE) -j2 final-mysid_engine final-mysid_builder
 	$(MAKE) views
 	$(MAKE) final-mysid_tg
 
-signoff-levels:
-	@mkdir -p build/signoff
-	@for level in $(LEVELS); do \
-	  echo "whole sign-off run of $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_LEVEL_THREADS) > build/signoff/$$level.log 2>&1; \
-	  tail -1 build/signoff/$$level.log; \
-	done
+# Every level of both revisions from a clean checkout
+# A0 is laid out and run whole first, partitions side by side, then B0 from
+# the routed A0 databases. The own checks and the scan and reset simulations
+# of A0 run beside the ECO, those of B0 after its runs. Each step writes its
+# log and exit status to build/signoff/steps, and the summary judges them all.
+SIGNOFF_LEVEL_THREADS ?= 6
+CHECK_JOBS ?= 3
+STEP_DIR = build/signoff/steps
 
-signoff: layouts
-	$(MAKE) signoff-levels
-	-$(MAKE) own-checks
-	-$(MAKE) scan-checks
-	@echo "summary"
-	@for level in $(LEVELS); do tail -1 build/signoff/$$level.log; done
-	@! grep -L "^SIGNOFF PASS" $(foreach level,$(LEVELS),build/signoff/$(level).log) | grep -q .
+# Each whole run writes build/signoff/NAME, where the top's run finds the
+# partitions' reports of the same GDS for its levels check.
+whole_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_LEVEL_THREADS)
+command_layout-mysid_engine = $(MAKE) final-mysid_engine
+command_layout-mysid_builder = $(MAKE) final-mysid_builder
+command_views = $(MAKE) views
+command_layout-mysid_tg = $(MAKE) final-mysid_tg
+$(foreach level,$(LEVELS),$(eval command_run-$(level) = $(call whole_run,$(level))))
+$(foreach level,$(LEVELS),$(eval command_run-$(level)_b0 = $(call whole_run,$(level)_b0)))
+$(foreach level,$(DFT_LEVELS),$(foreach check,scan reset,$(eval command_$(check)-$(level)_b0 = $(MAKE) $(check)-$(level) REVISION=b0)))
+
+# Steps that must pass before a step can run
+needs_views = layout-mysid_engine layout-mysid_builder
+needs_layout-mysid_tg = views
+$(foreach level,$(LEVELS),$(eval needs_run-$(level) = layout-$(level)))
+needs_eco = layout-mysid_tg
+$(foreach level,$(LEVELS),$(eval needs_run-$(level)_b0 = eco))
+needs_handoff = eco
+needs_timing-summary = eco
+
+# Own checks and simulations of each revision
+A0_SIM_STEPS = $(foreach level,$(DFT_LEVELS),scan-$(level) reset-$(level)) scan-fault reset-fault
+B0_SIM_STEPS = $(foreach level,$(DFT_LEVELS),scan-$(level)_b0 reset-$(level)_b0)
+A0_CHECK_STEPS = $(call own_check_targets,a0) check-faults dft-cells $(A0_SIM_STEPS)
+B0_CHECK_STEPS = $(call own_check_targets,b0) dft-cells_b0 $(B0_SIM_STEPS)
+$(foreach step,$(A0_CHECK_STEPS),$(eval needs_$(step) = layout-mysid_tg))
+$(foreach step,$(B0_CHECK_STEPS),$(eval needs_$(step) = eco))
+
+# Order the simulations, which share the cell models and the engine's chains
+command_dft-cells = $(MAKE) build/dft/cells/asap7.v REVISION=a0
+command_dft-cells_b0 = $(MAKE) build/dft_b0/cells/asap7.v REVISION=b0
+$(addprefix step-,$(A0_SIM_STEPS)): step-dft-cells
+$(addprefix step-,$(B0_SIM_STEPS)): step-dft-cells_b0
+step-scan-fault step-reset-fault: step-scan-mysid_engine
+
+SIGNOFF_STEPS = layout-mysid_engine layout-mysid_builder views layout-mysid_tg \
+  run-mysid_engine run-mysid_builder run-mysid_tg eco $(A0_CHECK_STEPS) \
+  run-mysid_engine_b0 run-mysid_builder_b0 run-mysid_tg_b0 $(B0_CHECK_STEPS) handoff timing-summary
+
+# Run one step into its log with its start time and duration
+# A step whose prerequisite did not pass is skipped, which counts as failed.
+step-%:
+	@mkdir -p $(STEP_DIR)
+	@for need in $(needs_$*); do \
+	  if [ "$$(cat $(STEP_DIR)/$$need.status 2>/dev/null)" != 0 ]; then \
+	    echo "$$need did not pass" > $(STEP_DIR)/$*.log; echo skipped > $(STEP_DIR)/$*.status; echo 0 > $(STEP_DIR)/$*.seconds; \
+	    echo "$$(date -u +%T) skip  $*: $$need did not pass"; exit 0; \
+	  fi; \
+	done; \
+	echo "$$(date -u +%T) start $*"; start=$$(date +%s); \
+	{ $(or $(command_$*),$(MAKE) $*); } > $(STEP_DIR)/$*.log 2>&1; status=$$?; \
+	echo $$status > $(STEP_DIR)/$*.status; echo $$(( $$(date +%s) - start )) > $(STEP_DIR)/$*.seconds; \
+	echo "$$(date -u +%T) end   $* after $$(cat $(STEP_DIR)/$*.seconds) s, exit $$status"
+
+signoff:
+	@rm -rf $(STEP_DIR)
+	@echo "$$(date -u '+%F %T') sign-off of every level, A0 then B0"
+	@$(MAKE) --no-print-directory -j2 step-layout-mysid_engine step-layout-mysid_builder
+	@$(MAKE) --no-print-directory step-views
+	@$(MAKE) --no-print-directory step-layout-mysid_tg
+	@$(MAKE) --no-print-directory -j2 step-run-mysid_engine step-run-mysid_builder
+	@$(MAKE) --no-print-directory step-run-mysid_tg
+	@$(MAKE) --no-print-directory -j $(CHECK_JOBS) step-eco $(addprefix step-,$(A0_CHECK_STEPS))
+	@$(MAKE) --no-print-directory -j2 step-run-mysid_engine_b0 step-run-mysid_builder_b0
+	@$(MAKE) --no-print-directory step-run-mysid_tg_b0
+	@$(MAKE) --no-print-directory -j $(CHECK_JOBS) $(addprefix step-,$(B0_CHECK_STEPS))
+	@$(MAKE) --no-print-directory step-handoff
+	@$(MAKE) --no-print-directory step-timing-summary
+	@$(MAKE) --no-print-directory signoff-summary
+
+# Summary of every step
+# A whole run is PASS only on SIGNOFF PASS. SIGNOFF OPEN, where every failed
+# check is a row of signoff/pending, is shown as OPEN: the level is not
+# signed off, but the target fails only on a FAIL.
+signoff-summary:
+	@mkdir -p build/signoff
+	@failed=0; open=0; \
+	echo "summary of the sign-off steps, logs in $(STEP_DIR)" > build/signoff/summary.txt; \
+	for step in $(SIGNOFF_STEPS); do \
+	  status=$$(cat $(STEP_DIR)/$$step.status 2>/dev/null || echo "not run"); \
+	  seconds=$$(cat $(STEP_DIR)/$$step.seconds 2>/dev/null || echo 0); \
+	  result=FAIL; note=""; \
+	  case $$step in \
+	    run-*) verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(STEP_DIR)/$$step.log 2>/dev/null | tail -1); \
+	      note="$${verdict:-no verdict}"; \
+	      case "$$verdict" in "SIGNOFF PASS") result=PASS;; "SIGNOFF OPEN") result=OPEN; note="$$note, failed only on rows of signoff/pending";; esac;; \
+	    *) case "$$status" in 0) result=PASS;; [0-9]*) note="exit $$status";; *) note="$$status $$(head -1 $(STEP_DIR)/$$step.log 2>/dev/null)";; esac;; \
+	  esac; \
+	  [ $$result = FAIL ] && failed=$$((failed + 1)); [ $$result = OPEN ] && open=$$((open + 1)); \
+	  printf '%-4s  %-44s %6s s  %s\n' $$result $$step $$seconds "$$note"; \
+	  [ $$result = PASS ] || grep -E '^(FAIL|OPEN|ERROR) ' $(STEP_DIR)/$$step.log 2>/dev/null | tail -3 | sed 's/^/        /'; \
+	done >> build/signoff/summary.txt; \
+	if [ $$failed = 0 ] && [ $$open = 0 ]; then echo "SIGNED OFF: every step passed"; \
+	else echo "NOT SIGNED OFF: $$failed failed, $$open open"; fi >> build/signoff/summary.txt; \
+	cat build/signoff/summary.txt; \
+	[ $$failed = 0 ]
 
 clean:
 	rm -rf build/*

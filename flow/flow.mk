@@ -48,7 +48,7 @@ $(1)_REPORTS = build/$(1)/reports/asap7/$(1)/base
 $(1)_FINAL_DB = $$($(1)_RESULTS)/6_final.odb
 $(1)_FINAL_SPEF = $$($(1)_RESULTS)/6_final.spef
 $(1)_MACRO_LIBS = $$(foreach macro,$$(MACROS_$(1)),$$(MACRO_LIB_DIR)/$$(macro).lib)
-$(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+$(1)_ORFS = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$(CURDIR)/build/$(1) \
   SDC_FILE=$$(abspath $$($(1)_SDC)) SDC_MODE=flow MACRO_LIB_DIR=$$(abspath $$(MACRO_LIB_DIR)) \
   NUM_CORES=$$(FLOW_THREADS) OPENROAD_EXE=$$(LAYOUT_EXE) \

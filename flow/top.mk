@@ -59,7 +59,7 @@ $(TOP)_RTL ?= $(filter-out rtl/engine/% rtl/builder/% rtl/mysid_sram_%,$(call de
 $(TOP)_SDC ?= constraints/$(TOP).sdc
 $(TOP)_RESULTS = build/$(TOP)/results/asap7/$(TOP)/base
 $(TOP)_REPORTS = build/$(TOP)/reports/asap7/$(TOP)/base
-$(TOP)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+$(TOP)_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk WORK_HOME=$(CURDIR)/build/$(TOP) \
   SDC_FILE=$(abspath $($(TOP)_SDC)) SDC_MODE=flow VIEW_DIR=$(abspath $(VIEW_DIR)) \
   NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(LAYOUT_EXE) CTS_ARGS="$(TOP_CTS_ARGS)"

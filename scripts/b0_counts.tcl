@@ -1,8 +1,13 @@
-# B0 change counts of each level
+# B0 change counts and limits of each level
 
 source [file dirname [info script]]/flat_design.tcl
 
 set eco_share $::env(CHECK_ECO_SHARE)
+
+# Judge a B0 level against the B0 limits, where an A0 level only sizes the ECO
+set judged [expr { $::env(CHECK_REVISION) eq "b0" }]
+set slew_limit $::env(CHECK_DATA_SLEW_PS)
+set failed 0
 
 # List each level's copies
 # The copies of a partition share one database, so a change that any copy
@@ -91,9 +96,18 @@ if { $corner eq "slow" } {
     dict set found $level $counts
   }
   dict for { level counts } $found {
-    report_budget $level [format "%d data nets from 90 to 120 ps and %d over 120 ps at SS, worst %.1f ps at %s" \
-      [llength [lsort -unique [dict get $counts over_90]]] [llength [lsort -unique [dict get $counts over_120]]] \
-      [dict get $counts worst] [dict get $counts worst_net]]
+    set over_90 [llength [lsort -unique [dict get $counts over_90]]]
+    set over_120 [llength [lsort -unique [dict get $counts over_120]]]
+    set worst [dict get $counts worst]
+    if { $judged } {
+      set ok [expr { $worst <= $slew_limit }]
+      puts [format "%s  %s: %d data nets over %d ps at SS, worst %.1f ps at %s" [expr { $ok ? "PASS" : "FAIL" }] \
+        $level [expr { $over_90 + $over_120 }] $slew_limit $worst [dict get $counts worst_net]]
+      set failed [expr { $failed || !$ok }]
+    } else {
+      report_budget $level [format "%d data nets from 90 to 120 ps and %d over 120 ps at SS, worst %.1f ps at %s" \
+        $over_90 $over_120 $worst [dict get $counts worst_net]]
+    }
   }
 }
 
@@ -127,8 +141,16 @@ if { $corner eq "fast" } {
     if { ![dict get $counts timed] } {
       error "$level has no timed hold endpoint"
     }
-    report_budget $level [format "%d hold endpoints below 0 ps, %d from 0 to 5 ps and %d from 5 to 10 ps at FF, of %d" \
-      [llength [lsort -unique [dict get $counts missed]]] [llength [lsort -unique [dict get $counts 0_to_5]]] \
-      [llength [lsort -unique [dict get $counts 5_to_10]]] [dict get $counts timed]]
+    set missed [llength [lsort -unique [dict get $counts missed]]]
+    if { $judged } {
+      puts [format "%s  %s: %d of %d hold endpoints below 0 ps at FF" [expr { $missed ? "FAIL" : "PASS" }] \
+        $level $missed [dict get $counts timed]]
+      set failed [expr { $failed || $missed }]
+    } else {
+      report_budget $level [format "%d hold endpoints below 0 ps, %d from 0 to 5 ps and %d from 5 to 10 ps at FF, of %d" \
+        $missed [llength [lsort -unique [dict get $counts 0_to_5]]] \
+        [llength [lsort -unique [dict get $counts 5_to_10]]] [dict get $counts timed]]
+    }
   }
 }
+exit $failed

@@ -3,7 +3,6 @@
 set started [clock seconds]
 set top $::env(CHECK_TOP)
 set corner $::env(CHECK_CORNER)
-set files $::env(CHECK_FILES)
 set reports $::env(CHECK_REPORTS)
 file mkdir $reports
 
@@ -16,23 +15,26 @@ set levels [lsort -unique [concat $top [dict values $parts]]]
 puts "flat design of $top at the $corner corner, levels: $levels"
 
 # Find each level's netlist and parasitics
+# LEVEL and CORNER in the patterns stand for the level and the process
+# corner (SS or FF) of the extraction.
+set process [dict get { slow SS fast FF } $corner]
 set netlist [dict create]
 set parasitics [dict create]
 foreach level $levels {
-  set stem [string map [list LEVEL $level] $files]
-  dict set netlist $level $stem.v
-  dict set parasitics $level $stem.spef
-  foreach file [list $stem.v $stem.spef] {
+  dict set netlist $level [string map [list LEVEL $level CORNER $process] $::env(CHECK_NETLIST)]
+  dict set parasitics $level [string map [list LEVEL $level CORNER $process] $::env(CHECK_PARASITICS)]
+  foreach file [list [dict get $netlist $level] [dict get $parasitics $level]] {
     if { ![file exists $file] } {
       error "missing $file: $level has no final netlist and parasitics yet"
     }
   }
 }
+puts "netlists [join [dict values $netlist]]"
+puts "parasitics [join [dict values $parasitics]]"
 
 # Read one corner's cells
 # The cells of every threshold are read, so that any flavour the repair
 # chose will link. The SRAMs have a typical view only.
-set process [dict get { slow SS fast FF } $corner]
 set cells $::env(PLATFORM_DIR)/lib/NLDM
 foreach flavour { R L SL } {
   read_liberty $cells/asap7sc7p5t_INVBUF_${flavour}VT_${process}_nldm_220122.lib.gz
@@ -78,9 +80,19 @@ puts "parasitics read in [expr { [clock seconds] - $started }] s"
 set ::clock_tree_built 1
 set ::SDC_MODE func
 array unset ::env SIGNOFF_MODE
-read_sdc $::env(CHECK_SDC)
+foreach sdc $::env(CHECK_SDC) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
-puts "constraints read in [expr { [clock seconds] - $started }] s"
+
+# Set the revision's hold uncertainty on every clock
+# The specification's figure replaces what the SDCs set, so that a B0 run
+# holds 10 ps whatever its overlay says.
+if { [info exists ::env(CHECK_HOLD_UNCERTAINTY_PS)] && $::env(CHECK_HOLD_UNCERTAINTY_PS) ne "" } {
+  set_clock_uncertainty -hold $::env(CHECK_HOLD_UNCERTAINTY_PS) [all_clocks]
+  puts "hold uncertainty $::env(CHECK_HOLD_UNCERTAINTY_PS) ps on [llength [all_clocks]] clocks"
+}
+puts "constraints [join $::env(CHECK_SDC)] read in [expr { [clock seconds] - $started }] s"
 
 # Derate the SRAMs
 # They have a typical view only, so they take 10% where the top's
@@ -100,7 +112,8 @@ foreach library [get_libs *] {
 read_spef [dict get $parasitics $top]
 
 # Check that every loaded net is annotated
-# A driver without loads (an unused half-adder output) has no wires to read.
+# A driver without loads (an unused half-adder output or an unread input
+# port) has no wires to read.
 # OpenSTA reads a SPEF node NAME:N as a pin of an instance NAME before it
 # tries a net NAME, so a net named like an instance loses its wires. It
 # does not join a net's networks across a partition's pin either, so the
@@ -118,7 +131,7 @@ foreach line [split $annotation \n] {
     }
     set pin [get_pins -quiet $driver]
     set net [expr { [llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $driver] }]
-    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] [get_ports -quiet -of_objects $net]]
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] [get_ports -quiet -of_objects $net -filter "direction == output"]]
     if { ![llength $net] || [llength $loads] } {
       lappend unannotated $driver
     }
