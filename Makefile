@@ -7,11 +7,11 @@ SOURCE_CHECKS ?= lock,design,bench,mutants,coverage
 REVISION ?= a0
 
 # Constraint overlays of the B0 levels
-# Each B0 level reads its own SDC and then its overlay. These names stand
-# until the ECO's make include sets its own.
-B0_SDC_OVERLAY_mysid_engine ?= eco/constraints/mysid_engine_b0.sdc
-B0_SDC_OVERLAY_mysid_builder ?= eco/constraints/mysid_builder_b0.sdc
-B0_SDC_OVERLAY_mysid_tg ?= eco/constraints/mysid_tg_b0.sdc
+# Each B0 level reads its own SDC and then the overlay, which is the same
+# for every level.
+B0_SDC_OVERLAY_mysid_engine = eco/constraints/b0.sdc
+B0_SDC_OVERLAY_mysid_builder = eco/constraints/b0.sdc
+B0_SDC_OVERLAY_mysid_tg = eco/constraints/b0.sdc
 
 .PHONY: all ci test model bench early check-floorplan layouts signoff signoff-summary clean
 all: ci

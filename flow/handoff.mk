@@ -6,7 +6,6 @@ HANDOFF_REVISIONS = a0 b0
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 HANDOFF_THREADS ?= 2
-HANDOFF_ECO_CONSTRAINTS ?= eco/constraints
 HANDOFF_SCRIPTS = flow/handoff.mk $(wildcard flow/handoff/*.tcl) scripts/tighten_liberty.py
 
 # Where each revision lies
@@ -17,7 +16,7 @@ handoff_build_b0 = build/$(1)_b0
 handoff_views_a0 = $(VIEW_DIR)
 handoff_views_b0 = build/views_b0
 handoff_sdc_a0 = constraints/$(1).sdc
-handoff_sdc_b0 = constraints/$(1).sdc $(HANDOFF_ECO_CONSTRAINTS)/$(1).sdc
+handoff_sdc_b0 = constraints/$(1).sdc $(B0_SDC_OVERLAY_$(1))
 
 handoff_results = $(call handoff_build_$(2),$(1))/results/asap7/$(1)/base
 handoff_out = $(HANDOFF_DIR)/$(2)/$(1)
