@@ -1442,15 +1442,24 @@ levels is shared out as follows, at SS and at FF alike:
    * - SRAM clock pins ahead of their flops
      - up to 20 ps
    * - insertion mismatch between partitions
-     - 10 ps
+     - 16 ps
    * - flop spread inside a partition
-     - 40 ps
+     - 28 ps
    * - top trunk and the top's own flops
-     - 20 ps
+     - 26 ps
    * - total
      - 90 ps
 
-The remaining 10 ps is margin. The early SRAM clock eases the SRAMs' 50 ps
+The remaining 10 ps is margin. The first split gave 10 ps to the mismatch
+between partitions, 40 ps to the spread inside a partition and 20 ps to the
+top. The routed partitions' trees slow down by different factors from FF to
+SS (1.89 for the engine against 1.69 for the builder), so insertions that
+are equal at SS lie 11 to 16 ps apart at FF, and no choice of the top's
+branch buffers removes that at both corners (run record Top closure). The
+partitions' own spread is under 25 ps at both corners, and the top's own
+flops spread about 20 ps after the balance on the global routes. The
+shares are therefore taken from those measured figures, with the same
+90 ps total. The early SRAM clock eases the SRAMs' 50 ps
 hold and lengthens their read path. Clock nets keep transitions under 60 ps.
 
 Each partition's tree is built of low-threshold buffers under one BUFx4 at
