@@ -75,12 +75,14 @@ layouts:
 	$(MAKE) final-mysid_tg
 
 # Every level of both revisions from a clean checkout
-# A0 is laid out and run whole first, partitions side by side, then B0 from
-# the routed A0 databases. The own checks and the scan and reset simulations
-# of A0 run beside the ECO, those of B0 after its runs. Each step writes its
-# log and exit status to build/signoff/steps, and the summary judges them all.
+# A0 is laid out first. The partitions' whole runs of both revisions then
+# run side by side, B0 as soon as the ECO of the partitions is done, while
+# the top's ECO waits for the B0 views. The top's whole runs take most of
+# the memory, so they run alone, each with the own checks of the revision
+# before it. Each step writes its log and exit status to build/signoff/steps,
+# and the summary judges them all.
 SIGNOFF_LEVEL_THREADS ?= 6
-CHECK_JOBS ?= 3
+CHECK_JOBS ?= 2
 STEP_DIR = build/signoff/steps
 
 # Each whole run writes build/signoff/NAME, where the top's run finds the
@@ -90,6 +92,8 @@ command_layout-mysid_engine = $(MAKE) final-mysid_engine
 command_layout-mysid_builder = $(MAKE) final-mysid_builder
 command_views = $(MAKE) views
 command_layout-mysid_tg = $(MAKE) final-mysid_tg
+command_eco-partitions = $(MAKE) $(foreach partition,$(PARTITIONS),eco-$(partition))
+command_eco-top = $(MAKE) views-b0 eco-$(TOP)
 $(foreach level,$(LEVELS),$(eval command_run-$(level) = $(call whole_run,$(level))))
 $(foreach level,$(LEVELS),$(eval command_run-$(level)_b0 = $(call whole_run,$(level)_b0)))
 $(foreach level,$(DFT_LEVELS),$(foreach check,scan reset,$(eval command_$(check)-$(level)_b0 = $(MAKE) $(check)-$(level) REVISION=b0)))
@@ -98,10 +102,12 @@ $(foreach level,$(DFT_LEVELS),$(foreach check,scan reset,$(eval command_$(check)
 needs_views = layout-mysid_engine layout-mysid_builder
 needs_layout-mysid_tg = views
 $(foreach level,$(LEVELS),$(eval needs_run-$(level) = layout-$(level)))
-needs_eco = layout-mysid_tg
-$(foreach level,$(LEVELS),$(eval needs_run-$(level)_b0 = eco))
-needs_handoff = eco
-needs_timing-summary = eco
+needs_eco-partitions = layout-mysid_tg
+needs_eco-top = eco-partitions
+$(foreach level,$(PARTITIONS),$(eval needs_run-$(level)_b0 = eco-partitions))
+needs_run-mysid_tg_b0 = eco-top
+needs_handoff = eco-top
+needs_timing-summary = eco-top
 
 # Own checks and simulations of each revision
 A0_SIM_STEPS = $(foreach level,$(DFT_LEVELS),scan-$(level) reset-$(level)) scan-fault reset-fault
@@ -109,18 +115,19 @@ B0_SIM_STEPS = $(foreach level,$(DFT_LEVELS),scan-$(level)_b0 reset-$(level)_b0)
 A0_CHECK_STEPS = $(call own_check_targets,a0) check-faults dft-cells $(A0_SIM_STEPS)
 B0_CHECK_STEPS = $(call own_check_targets,b0) dft-cells_b0 $(B0_SIM_STEPS)
 $(foreach step,$(A0_CHECK_STEPS),$(eval needs_$(step) = layout-mysid_tg))
-$(foreach step,$(B0_CHECK_STEPS),$(eval needs_$(step) = eco))
+$(foreach step,$(B0_CHECK_STEPS),$(eval needs_$(step) = eco-top))
 
-# Order the simulations, which share the cell models and the engine's chains
+# Order the steps that share files
 command_dft-cells = $(MAKE) build/dft/cells/asap7.v REVISION=a0
 command_dft-cells_b0 = $(MAKE) build/dft_b0/cells/asap7.v REVISION=b0
 $(addprefix step-,$(A0_SIM_STEPS)): step-dft-cells
 $(addprefix step-,$(B0_SIM_STEPS)): step-dft-cells_b0
 step-scan-fault step-reset-fault: step-scan-mysid_engine
+step-run-mysid_engine_b0 step-run-mysid_builder_b0 step-eco-top: step-eco-partitions
 
 SIGNOFF_STEPS = layout-mysid_engine layout-mysid_builder views layout-mysid_tg \
-  run-mysid_engine run-mysid_builder run-mysid_tg eco $(A0_CHECK_STEPS) \
-  run-mysid_engine_b0 run-mysid_builder_b0 run-mysid_tg_b0 $(B0_CHECK_STEPS) handoff timing-summary
+  run-mysid_engine run-mysid_builder eco-partitions run-mysid_engine_b0 run-mysid_builder_b0 eco-top \
+  run-mysid_tg $(A0_CHECK_STEPS) run-mysid_tg_b0 $(B0_CHECK_STEPS) handoff timing-summary
 
 # Run one step into its log with its start time and duration
 # A step whose prerequisite did not pass is skipped, which counts as failed.
@@ -143,11 +150,10 @@ signoff:
 	@$(MAKE) --no-print-directory -j2 step-layout-mysid_engine step-layout-mysid_builder
 	@$(MAKE) --no-print-directory step-views
 	@$(MAKE) --no-print-directory step-layout-mysid_tg
-	@$(MAKE) --no-print-directory -j2 step-run-mysid_engine step-run-mysid_builder
+	@$(MAKE) --no-print-directory -j5 step-run-mysid_engine step-run-mysid_builder \
+	  step-run-mysid_engine_b0 step-run-mysid_builder_b0 step-eco-top
 	@$(MAKE) --no-print-directory step-run-mysid_tg
-	@$(MAKE) --no-print-directory -j $(CHECK_JOBS) step-eco $(addprefix step-,$(A0_CHECK_STEPS))
-	@$(MAKE) --no-print-directory -j2 step-run-mysid_engine_b0 step-run-mysid_builder_b0
-	@$(MAKE) --no-print-directory step-run-mysid_tg_b0
+	@$(MAKE) --no-print-directory -j $(CHECK_JOBS) step-run-mysid_tg_b0 $(addprefix step-,$(A0_CHECK_STEPS))
 	@$(MAKE) --no-print-directory -j $(CHECK_JOBS) $(addprefix step-,$(B0_CHECK_STEPS))
 	@$(MAKE) --no-print-directory step-handoff
 	@$(MAKE) --no-print-directory step-timing-summary
