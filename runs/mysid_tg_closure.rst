@@ -198,3 +198,37 @@ Not run: the other sign-off groups (DRC, LVS, IR drop, equivalence and the
 rest), the partitions' own checks, and the own checks other than
 ``check-clock-insertion`` and ``check-flat-timing`` of the top. The GDS
 was merged by the flow but not checked.
+
+On the rebuilt partitions
+-------------------------
+
+The engine's root clock gate and the builder's chain order were changed at
+the same time (run records Session engine setup closure and Frame builder
+utilization), and the top was rebuilt on their views with the flow above.
+The own check of the clock tree on the flow's extraction reads:
+
+==========================================  ==============  ==============
+Figure at SS                                old partitions  new partitions
+==========================================  ==============  ==============
+latest insertion                            506.6 ps        511.3 ps
+skew across the levels                      56.9 ps         64.8 ps
+top's own flop spread                       20.5 ps         36.6 ps
+partitions' mean insertion apart            14.6 ps         15.3 ps
+sign-off worst setup                        +27.3 ps        +6.1 ps
+sign-off worst hold                         +12.8 ps        +11.2 ps
+==========================================  ==============  ==============
+
+The balance on the global routes now reports its groups between -10.6 and
++29.9 ps about the mean and adds two delay buffers. The late groups are the
+leaves under ``clkbuf_leaf_6_clk`` and ``clkbuf_leaf_9_clk``, which the tree
+builder placed in the middle of the west half of the spine (x of 100 to
+130 um) and which drive further buffers. Those two stages take 51 and 43 ps
+at SS, against about 33 ps for each stage of the branch to the spine's west
+end, so their 300 or so flops are clocked about 30 ps after the mean. The
+balance only delays early groups, so it cannot pull them in. With the
+split of the skew table above, the partition mismatch passes and the top's
+own spread misses its 26 ps share. Three attempts have missed that share:
+the balance with a 10 ps threshold, with a 6 ps threshold, and larger leaf
+buffers on the late groups (above). The worst setup path is now
+``mac_data[119]`` from the builder, whose new chain order moved its
+output registers' clock.

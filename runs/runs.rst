@@ -131,6 +131,33 @@ after detailed routing, and area is the die.
      - 16 edges
      - 0
      - 437.9 x 219.0
+   * - mysid_engine
+     - root clock gate on a driver of its own (run record Session engine setup closure)
+     - routed, GDS
+     - +41.3
+     - 0
+     - +10.8
+     - 33 edges
+     - 0
+     - 123.1 x 92
+   * - mysid_builder
+     - chains stitched gate by gate (run record Frame builder utilization)
+     - routed, GDS
+     - +18.9
+     - 0
+     - +11.8
+     - 118 edges
+     - 0
+     - 160.8 x 204.1
+   * - mysid_tg
+     - output budgets as sign-off counts them, tree balanced on the global routes, on the partitions above (run record Top closure)
+     - routed, GDS
+     - +6.1
+     - 0
+     - +11.2
+     - 21 edges
+     - 0
+     - 437.9 x 219.0
 
 Sign-off runs
 -------------
