@@ -230,5 +230,5 @@ split of the skew table above, the partition mismatch passes and the top's
 own spread misses its 26 ps share. Three attempts have missed that share:
 the balance with a 10 ps threshold, with a 6 ps threshold, and larger leaf
 buffers on the late groups (above). The worst setup path is now
-``mac_data[119]`` from the builder, whose new chain order moved its
-output registers' clock.
+``mac_data[119]`` from the builder (+6.1 ps). Its cause was not traced in
+this run.

@@ -1,42 +1,42 @@
 name,figure,value
 mysid_builder,bench_beats_per_cycle,1
 mysid_builder,bench_latency_cycles,11
-mysid_builder,cell_area_um2,8846.12
+mysid_builder,cell_area_um2,8749.28
 mysid_builder,core_area_um2,32201.7
 mysid_builder,die_area_um2,32813.9
 mysid_builder,excepted_endpoints,0
 mysid_builder,exceptions,1
-mysid_builder,hold_slack_ns,0.008549
+mysid_builder,hold_slack_ns,0.011789
 mysid_builder,period_ns,0.941
-mysid_builder,power_mw,52.1717
-mysid_builder,setup_slack_ns,0.032591
+mysid_builder,power_mw,52.1766
+mysid_builder,setup_slack_ns,0.018876
 mysid_builder,synth_cells,38853
 mysid_builder,timed_endpoints,49444
-mysid_builder,wire_length_um,736949
+mysid_builder,wire_length_um,764748
 mysid_engine,bench_descriptors_per_cycle,1
-mysid_engine,cell_area_um2,2431.24
+mysid_engine,cell_area_um2,2433.08
 mysid_engine,core_area_um2,10968.6
 mysid_engine,die_area_um2,11322.1
 mysid_engine,excepted_endpoints,0
 mysid_engine,exceptions,1
-mysid_engine,hold_slack_ns,0.010031
+mysid_engine,hold_slack_ns,0.010792
 mysid_engine,period_ns,0.941
-mysid_engine,power_mw,28.082
-mysid_engine,setup_slack_ns,0.002095
+mysid_engine,power_mw,28.0799
+mysid_engine,setup_slack_ns,0.041346
 mysid_engine,synth_cells,12620
 mysid_engine,timed_endpoints,12106
-mysid_engine,wire_length_um,145308
+mysid_engine,wire_length_um,145036
 mysid_tg,bench_mac_gbps,544.1
-mysid_tg,cell_area_um2,4236.48
+mysid_tg,cell_area_um2,4393.3
 mysid_tg,core_area_um2,94246.1
 mysid_tg,die_area_um2,95895.7
 mysid_tg,excepted_endpoints,2200
 mysid_tg,exceptions,9
-mysid_tg,hold_slack_ns,0.010304
+mysid_tg,hold_slack_ns,0.011196
 mysid_tg,max_delays_ns,0.941
 mysid_tg,period_ns,0.941
 mysid_tg,power_mw,169.46
-mysid_tg,setup_slack_ns,0.040896
+mysid_tg,setup_slack_ns,0.006134
 mysid_tg,synth_cells,14268
 mysid_tg,timed_endpoints,33832
-mysid_tg,wire_length_um,227889
+mysid_tg,wire_length_um,220473
