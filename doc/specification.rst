@@ -41,16 +41,16 @@ partitions.
      - ``u_engine0`` to ``u_engine3``
      - 20,000
      - 12,624
-     - 18,461
-     - 17,626
+     - 18,260
+     - 17,571
      - 4 x ``fakeram_256x128``
      - M1 to M6
    * - ``mysid_builder``
      - ``u_builder``
      - 22,000
      - 38,974
-     - 61,056
-     - 62,162
+     - 60,777
+     - 60,189
      - 8 x ``fakeram7_64x256``
      - M1 to M6
    * - ``mysid_tg``
@@ -58,18 +58,20 @@ partitions.
      - 10,000
      - 15,963
      - 20,908
-     - 22,138
+     - 23,073
      - none
      - M1 to M7
 
 The counts are cells of the level's own, without the partitions. The
 synthesis column is each level's synthesis at SS with regular and low
 threshold cells, before scan, the latest for the partitions and the trial
-synthesis for the top. The placed and routed columns come from the run
-records Session engine placement, Frame builder placement, Top placement,
-Session engine routing, Frame builder routing and Top routing, with scan
-flops, buffer trees, repair buffers, hold buffers and taps, and the top's
-placed count without taps. The routed top holds 899 hold buffers. About
+synthesis for the top. The placed column counts the partitions' cells
+after repair and detailed placement with taps (``make check-utilization``)
+and the top's without taps (run record Top placement). The routed column
+is the sign-off command's count without taps and filler on the rebuilt
+layouts (run records Session engine setup closure, Frame builder
+utilization and Top closure), with scan flops, buffer trees, repair
+buffers and hold buffers. About
 17,000 of the builder's placed cells are buffers for its wide selects, for
 the 90 ps limit on its 2,112 SRAM input pins and for the scan-enable tree.
 The estimates add up to about 112,000 cells with four engines. The block
@@ -78,7 +80,7 @@ holds 24 SRAMs. The specification's ceilings bar the synthesized cells:
 twice the estimate for the others, 44,000 for the builder and 20,000 for
 the top. Every level's synthesis is within its ceiling. The
 ceilings do not apply to the placed and routed counts, which include the
-buffers that layout adds. The routed builder holds 62,162 cells.
+buffers that layout adds.
 
 Utilization is the standard-cell area, taps included and fill excluded, over
 the core area less the macros and their halos. The engine is planned at 54%
