@@ -13,6 +13,21 @@ mysid_builder,setup_slack_ns,0.018876
 mysid_builder,synth_cells,38853
 mysid_builder,timed_endpoints,49444
 mysid_builder,wire_length_um,764748
+mysid_builder_b0,bench_beats_per_cycle,1
+mysid_builder_b0,bench_latency_cycles,11
+mysid_builder_b0,cell_area_um2,8752.23
+mysid_builder_b0,core_area_um2,32201.7
+mysid_builder_b0,die_area_um2,32813.9
+mysid_builder_b0,eco_share,0.00154513
+mysid_builder_b0,excepted_endpoints,0
+mysid_builder_b0,exceptions,1
+mysid_builder_b0,hold_slack_ns,0.006841
+mysid_builder_b0,period_ns,0.941
+mysid_builder_b0,power_mw,52.1772
+mysid_builder_b0,setup_slack_ns,0.018596
+mysid_builder_b0,synth_cells,38853
+mysid_builder_b0,timed_endpoints,49444
+mysid_builder_b0,wire_length_um,764725
 mysid_engine,bench_descriptors_per_cycle,1
 mysid_engine,cell_area_um2,2433.08
 mysid_engine,core_area_um2,10968.6
@@ -26,6 +41,20 @@ mysid_engine,setup_slack_ns,0.041346
 mysid_engine,synth_cells,12620
 mysid_engine,timed_endpoints,12106
 mysid_engine,wire_length_um,145036
+mysid_engine_b0,bench_descriptors_per_cycle,1
+mysid_engine_b0,cell_area_um2,2433.14
+mysid_engine_b0,core_area_um2,10968.6
+mysid_engine_b0,die_area_um2,11322.1
+mysid_engine_b0,eco_share,5.6912e-05
+mysid_engine_b0,excepted_endpoints,0
+mysid_engine_b0,exceptions,1
+mysid_engine_b0,hold_slack_ns,0.006232
+mysid_engine_b0,period_ns,0.941
+mysid_engine_b0,power_mw,28.0799
+mysid_engine_b0,setup_slack_ns,0.041346
+mysid_engine_b0,synth_cells,12620
+mysid_engine_b0,timed_endpoints,12106
+mysid_engine_b0,wire_length_um,145037
 mysid_tg,bench_mac_gbps,544.1
 mysid_tg,cell_area_um2,4393.3
 mysid_tg,core_area_um2,94246.1
