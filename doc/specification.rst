@@ -1487,49 +1487,50 @@ again on the delay measured. The routed partitions give:
      - builder
      - share
    * - mean insertion at SS
-     - 280 ps
-     - 282 ps
+     - 273.5 ps
+     - 278.5 ps
      - 250 to 300 ps
    * - mean insertion at FF
-     - 146 ps
-     - 164 ps
+     - 143.9 ps
+     - 160.2 ps
      -
    * - clock skew
-     - 19.4 ps
-     - 25.3 ps
+     - 16.8 ps
+     - 22.2 ps
      -
    * - flop spread at SS, FF
-     - 14.6, 15.9 ps
-     - 20.8, 23.8 ps
-     - 40 ps
+     - 16.3, 16.8 ps
+     - 22.2, 17.5 ps
+     - 28 ps
    * - SRAM lead at SS
-     - 8.5 to 11.3 ps
-     - -1.7 to 18.4 ps
+     - 13.1 to 15.6 ps
+     - -12.7 to 17.1 ps
      - up to 20 ps
    * - SRAM lead at FF
-     - -1.6 to 2.7 ps
-     - -0.8 to 10.4 ps
+     - 0.8 to 5.9 ps
+     - -9.5 to 8.3 ps
      - up to 20 ps
    * - worst clock transition
-     - 31.0 ps
-     - 32.4 ps
+     - 29.7 ps
+     - 32.7 ps
      - 60 ps
 
-Insertion, skew and clock transition are the sign-off command's figures, and
-flop spread and SRAM lead the flow's on its own extraction, each lead
-against the flops that launch into that SRAM (run records Session engine
-routing and Frame builder routing). Most flops near the builder's buffer
-column and in its corners are clock-gated, so some SRAM taps stand far away,
-and the chain of three buffers lets any tap be used. The partitions differ
-by 2 ps at SS and 18 ps at FF, more than the 10 ps share at FF, and the
-top's tree must absorb the difference.
+Insertion, skew and clock transition are the sign-off command's figures
+from the release run, and flop spread and SRAM lead those of the own check
+(``make check-clock-insertion``) on the sign-off command's extraction, each
+lead against the flops that launch into that SRAM. Most flops near the
+builder's buffer column and in its corners are clock-gated, so some SRAM
+taps stand far away, and the chain of three buffers lets any tap be used.
+A negative lead means that the SRAM is clocked after its flops, which
+costs read time and eases its hold.
 
 The top feeds the partitions by a trunk of repeaters from the clock port to
 the middle of the spine, with a branch to each partition, and delays the
 root of its own register tree so that the partitions' flops are clocked
-20 ps after the top's own. On the second floorplan the partitions are
-clocked 24 to 41 ps after the top's registers at SS, and the routed top
-gives:
+about 20 ps after the top's own. The branch buffers of all partitions are
+chosen together, to bring their mean insertions closest, and after global
+routing every group of the top's registers that arrives more than 10 ps
+early gets a delay buffer (run record Top closure). The release run gives:
 
 .. list-table::
    :header-rows: 1
@@ -1539,29 +1540,31 @@ gives:
      - top
      - limit or share
    * - clock latency of the top's own registers at SS, sign-off
-     - 422.0 ps
+     - 428.0 ps
      - 595 ps
-   * - skew among the top's own registers, sign-off
-     - 25.5 ps
+   * - skew among the top's own registers at SS, sign-off
+     - 34.9 ps
+     - 26 ps
+   * - port skew at SS, sign-off
+     - 10.3 ps
      -
-   * - port skew, sign-off
-     - 13.3 ps
-     -
-   * - partitions' mean insertion apart at SS, flow
-     - 17 ps
-     - 10 ps
+   * - partitions' mean insertion apart at SS, FF
+     - 13.3, 8.6 ps
+     - 16 ps
+   * - latest insertion at SS, FF
+     - 515.8, 302.2 ps
+     - 595 ps
+   * - skew across the levels at SS, FF
+     - 63.9, 37.8 ps
+     - 100 ps
 
-The partitions' means exceed their share of the skew table. The insertion
-and skew across all three levels have been measured only on the first
-floorplan, where the flow put them at 476 ps and 61 ps at SS (283 ps and
-47 ps at FF), adding each partition's insertion as its view measured it, and
-the project's own check (``make check-clock-insertion``), which times the
-whole hierarchy from the top ``clk`` pin, at 513 ps and 62 ps at SS. On
-the second floorplan the own check reads 507 ps and 70.5 ps at SS, and
-299 ps and 45.7 ps at FF, within 595 ps and 100 ps. Two shares of the skew
-table are missed there: the top's own flops spread 33.4 ps at SS against
-20 ps, and the partitions' mean insertion differs by 18.3 ps at SS
-(13.5 ps at FF) against 10 ps. Both stand in the pending list.
+The last three rows are the own check's on the sign-off command's
+extraction. The top's own registers miss their share at both corners
+(30.4 ps at FF). The late ones hang under ``clkbuf_leaf_6_clk`` and
+``clkbuf_leaf_9_clk`` in the middle of the spine's west half, whose stages
+take 51 and 43 ps at SS against about 33 ps elsewhere, and the net into
+``clkbuf_leaf_6_clk`` reaches 79.4 ps at TT, over the 60 ps limit on
+clock nets. Both misses stand in the pending list.
 
 Power grid
 ==========
