@@ -112,8 +112,8 @@ needs_timing-summary = eco-top
 # Own checks and simulations of each revision
 A0_SIM_STEPS = $(foreach level,$(DFT_LEVELS),scan-$(level) reset-$(level)) scan-fault reset-fault
 B0_SIM_STEPS = $(foreach level,$(DFT_LEVELS),scan-$(level)_b0 reset-$(level)_b0)
-A0_CHECK_STEPS = $(call own_check_targets,a0) check-faults dft-cells $(A0_SIM_STEPS)
-B0_CHECK_STEPS = $(call own_check_targets,b0) dft-cells_b0 $(B0_SIM_STEPS)
+A0_CHECK_STEPS = $(call own_check_targets,a0) check-faults fault-frozen fault-timing-summary dft-cells $(A0_SIM_STEPS)
+B0_CHECK_STEPS = $(call own_check_targets,b0) check-frozen-b0 dft-cells_b0 $(B0_SIM_STEPS)
 $(foreach step,$(A0_CHECK_STEPS),$(eval needs_$(step) = layout-mysid_tg))
 $(foreach step,$(B0_CHECK_STEPS),$(eval needs_$(step) = eco-top))
 
