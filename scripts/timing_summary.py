@@ -14,8 +14,8 @@ SUFFIX = {"a0": "", "b0": "_b0"}
 
 INSERTION = re.compile(r"^(PASS|FAIL)  insertion at (\w+): latest ([-\d.]+) ps at (\S+),")
 SKEW = re.compile(r"^(PASS|FAIL)  skew at (\w+): ([-\d.]+) ps \(")
-DATA_NETS = re.compile(r"^(\S+): (\d+) data nets from 90 to 120 ps and (\d+) over 120 ps at SS, "
-                       r"worst ([-\d.]+) ps at (\S+);")
+DATA_NETS = re.compile(r"^(?:(?:PASS|FAIL)  )?(\S+): (\d+) data nets (?:from 90 to 120 ps and (\d+) over 120 ps|over (\d+) ps) at SS, "
+                       r"worst ([-\d.]+) ps at ([^\s;]+)")
 
 
 class Missing(Exception):
@@ -81,7 +81,7 @@ def own_data_transition(folder, level):
     found, _ = read_log(path, DATA_NETS, "data net transition")
     for match in found:
         if match.group(1) == level:
-            return float(match.group(4)), match.group(5)
+            return float(match.group(5)), match.group(6)
     raise Missing(f"{path}: no data net line of {level}")
 
 
@@ -117,7 +117,10 @@ def summarize(signoff, checks, level, revision):
             })
 
     inputs = report.get("inputs", {})
-    layout = next((digest for name, digest in inputs.items() if name.endswith("6_final.def")), None)
+    # Take the revision's own layout, since a B0 run also reads the A0 layout it started from
+    own_build = f"build/{level}{SUFFIX[revision]}/"
+    layout = next((digest for name, digest in inputs.items()
+                   if name.startswith(own_build) and name.endswith("6_final.def")), None)
     if layout is None:
         raise Missing(f"{where}: no final DEF among its inputs")
     run = {"verdict": report.get("verdict", "unknown"), "version": report.get("version", "unknown"),
