@@ -7,9 +7,11 @@ data-net transition limit from 120 to 90 ps, with the clock nets held at
 the clock tree, macros, pins and power grid frozen. The RTL and the A0
 scripts are not changed, and no patch was needed.
 
-These runs were made on the development A0 databases. The figures will be
-taken again on the final A0 databases. Every path through an SRAM rests on
-its typical-only model, so those slacks are estimates.
+The first runs below were made on the A0 databases before the closure
+changes, with partial sign-off runs. The last section gives the release
+run on the rebuilt A0 databases, with whole sign-off runs. Every path
+through an SRAM rests on its typical-only model, so those slacks are
+estimates.
 
 How you run it
 --------------
@@ -210,8 +212,8 @@ The own check of the macro places and the power grid
 shows it failing on a moved macro, a missing strap, a layout without
 macros, a cut-short DEF and a missing file.
 
-What was not run
-----------------
+What was not run on the first databases
+---------------------------------------
 
 The whole sign-off runs of the B0 levels were not run, so DRC, LVS,
 antenna, routing, the clock checks, power and IR drop of B0 are unchecked.
@@ -219,3 +221,65 @@ The top's levels check needs the partitions' whole B0 runs, whose reports
 it reads from ``build/signoff/mysid_engine_b0`` and
 ``build/signoff/mysid_builder_b0``. The B0 views are written from the A0
 constraints, as the A0 views are.
+
+Release run
+-----------
+
+The release run (``make signoff`` on a clean checkout of commit
+``919a239``) built the ECO on the rebuilt A0 databases and ran every B0
+level whole. The estimate from A0 (``make check-b0-counts``) and what the
+ECO changed, as the sign-off command's frozen check counts it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - engine
+     - builder
+     - top
+   * - A0 data nets from 90 to 120 ps at SS
+     - 0 (worst 81.6 ps)
+     - 16 (worst 112.3 ps)
+     - none (worst 85.4 ps)
+   * - A0 hold endpoints from 0 to 5 ps at FF
+     - 0
+     - 0
+     - none
+   * - hold endpoints under the ECO's 6 ps margin
+     - 1
+     - 0
+     - 0
+   * - cells added, removed, resized, moved
+     - 1, 0, 0, 0
+     - 45, 0, 46, 2
+     - 1, 0, 0
+   * - nets rerouted
+     - 2
+     - 438
+     - 2
+   * - ECO share of the A0 instances
+     - 0.006%
+     - 0.15%
+     - 0.004% of 23,073
+   * - B0 setup at SS, hold at FF, sign-off
+     - +41.3, +6.2 ps
+     - +18.6, +6.8 ps
+     - +6.2, +6.2 ps
+   * - B0 worst data transition at SS
+     - 81.6 ps
+     - 89.3 ps
+     - 82.5 ps
+   * - whole B0 run
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+
+The builder's ECO added buffers and resized cells on more nets than the 16
+that the estimate counts, because it repairs every net within 5% of the
+90 ps limit. The partitions' first whole B0 runs failed only on the record
+check, since ``runs/signoff.csv`` held no B0 rows yet. They were run again
+with ``--record`` in the same checkout and passed, and so was the top's.
+The macro places and the power grid are unchanged at every level
+(``make check-frozen-b0``).
+

@@ -3,7 +3,8 @@ Runs
 
 Each row is a layout run that decided something. Its record, beside this
 file, gives the failing paths or report lines, the cause and the fix. Slack
-is in ps at SS for setup and at FF for hold. Placement rows are the flow's
+is in ps at SS for setup and at FF for hold, with 5 ps of hold uncertainty
+in A0 and 10 ps in B0. Placement rows are the flow's
 figures on placement parasitics with ideal clocks; routed rows are the
 sign-off command's on its own extraction, unless marked "flow". Every path
 through an SRAM rests on its typical-only model, so those figures are
@@ -156,6 +157,60 @@ after detailed routing, and area is the die.
      - 0
      - +11.2
      - 21 edges
+     - 0
+     - 437.9 x 219.0
+   * - mysid_engine
+     - release run, A0
+     - routed, GDS, SIGNOFF PASS
+     - +41.3
+     - 0
+     - +10.8
+     - 33 edges
+     - 0
+     - 123.1 x 92
+   * - mysid_builder
+     - release run, A0
+     - routed, GDS, SIGNOFF PASS
+     - +18.9
+     - 0
+     - +11.8
+     - 118 edges
+     - 0
+     - 160.8 x 204.1
+   * - mysid_tg
+     - release run, A0
+     - routed, GDS, SIGNOFF PASS
+     - +6.1
+     - 0
+     - +11.2
+     - 21 edges
+     - 0
+     - 437.9 x 219.0
+   * - mysid_engine_b0
+     - release run, B0 ECO (run record B0 ECO)
+     - ECO routed, GDS, SIGNOFF PASS
+     - +41.3
+     - 0
+     - +6.2
+     - not rerouted globally
+     - 0
+     - 123.1 x 92
+   * - mysid_builder_b0
+     - release run, B0 ECO
+     - ECO routed, GDS, SIGNOFF PASS
+     - +18.6
+     - 0
+     - +6.8
+     - not rerouted globally
+     - 0
+     - 160.8 x 204.1
+   * - mysid_tg_b0
+     - release run, B0 ECO
+     - ECO routed, GDS, SIGNOFF PASS
+     - +6.2
+     - 0
+     - +6.2
+     - not rerouted globally
      - 0
      - 437.9 x 219.0
 
