@@ -385,8 +385,10 @@ instances change.
        above, and the same port budgets
 
 Your floorplan, power grid and clock tree for A0 therefore serve B0 as
-well. B0's timing figures are given in the run record Timing summary once
-its sign-off runs exist.
+well. In the release run the ECO added one buffer in the engine, 45
+buffers with 46 resized and 2 moved cells in the builder, and 1 buffer
+in the top, all far below 3% of each level's instances. B0's timing per
+mode and corner is in the run record Timing summary.
 
 The controller
 ==============

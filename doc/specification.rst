@@ -1563,8 +1563,8 @@ extraction. The top's own registers miss their share at both corners
 (30.4 ps at FF). The late ones hang under ``clkbuf_leaf_6_clk`` and
 ``clkbuf_leaf_9_clk`` in the middle of the spine's west half, whose stages
 take 51 and 43 ps at SS against about 33 ps elsewhere, and the net into
-``clkbuf_leaf_6_clk`` reaches 79.4 ps at TT, over the 60 ps limit on
-clock nets. Both misses stand in the pending list.
+``clkbuf_leaf_6_clk`` reaches 82.5 ps at SS and 79.4 ps at TT, over the
+60 ps limit on clock nets. Both misses stand in the pending list.
 
 Power grid
 ==========
@@ -1634,10 +1634,12 @@ fits in that count:
   included, within the limit of 8% of each level's cell area in hold
   buffers.
 
-Before the ECO is scripted, the B0 change count is estimated per level from
-A0's reports: the nets between 90 and 120 ps, and the hold endpoints with 0
-to 5 ps of A0 slack, which must be none after the A0 repair. The routed
-levels give, on the flow's own extraction:
+The B0 change count is estimated per level from A0's reports before the
+ECO runs (``make check-b0-counts``): the data nets between 90 and 120 ps
+at SS, and the hold endpoints with 0 to 5 ps of A0 slack at FF. The ECO
+repairs with margins of its own, so it changes more cells than the estimate
+where a net or an endpoint lies just inside the B0 limit. The release run
+gives:
 
 .. list-table::
    :header-rows: 1
@@ -1647,45 +1649,35 @@ levels give, on the flow's own extraction:
      - engine
      - builder
      - top
-   * - data nets between 90 and 120 ps
-     - none (worst 88.8 ps)
-     - 13 (worst 98.1 ps)
-     - none (worst 81.4 ps)
-   * - data nets over 120 ps
-     - none
-     - none
-     - none in sign-off
-   * - SRAM input and port nets over 90 ps
-     - none (worst 72.4 ps)
-     - none (worst 82.0 ps)
-     - none in sign-off (worst 55.5 ps)
-   * - hold endpoints under 5 ps of A0 slack
+   * - A0 data nets between 90 and 120 ps at SS
+     - none (worst 81.6 ps)
+     - 16 (worst 112.3 ps)
+     - none (worst 85.4 ps)
+   * - A0 hold endpoints under 5 ps at FF
      - none
      - none
      - none
-   * - hold endpoints between 5 and 10 ps
-     - none (sign-off's worst 10.0 ps)
-     - 2 port paths in sign-off (worst 8.5 ps)
-     - none (sign-off's worst 10.3 ps)
-   * - worst SRAM input hold slack
-     - 24.6 ps
-     - 22.8 ps
-     -
-   * - hold buffers, share of cell area
-     - 891, 3.2%
-     - 4,865, 4.4%
-     - 899, 1.8%
-   * - expected B0 changes
-     - none
-     - about 15, against 3% of 62,162
-     - none, against 3% of 22,159
+   * - cells added, resized, moved by the ECO
+     - 1, 0, 0
+     - 45, 46, 2
+     - 1, 0, 0
+   * - share of the A0 instances
+     - 0.006% of 17,571
+     - 0.15% of 60,189
+     - 0.004% of 23,073
+   * - B0 worst data transition at SS
+     - 81.6 ps
+     - 89.3 ps
+     - 82.5 ps
+   * - B0 setup at SS, hold at FF
+     - +41.3, +6.2 ps
+     - +18.6, +6.8 ps
+     - +6.2, +6.2 ps
 
-The engine's hold is repaired to 11 ps, with 7 ps more at the bank inputs,
-because the sign-off check counts the port delays from a reference register
-that it picks at each corner alone, and read 5.3 ps on the command ports
-where the flow read 11.8 ps. The top's figures are from sign-off on its
-second floorplan, and its count of nets between 90 and 120 ps is still to
-be made (run record Top routing).
+The engine's one added buffer mends the one endpoint under the ECO's 6 ps
+hold margin, and the builder's buffers and resized cells bring its 16 slow
+nets and the nets within 5% of the limit under 90 ps. The figures are the
+sign-off command's in the whole B0 runs (run record B0 ECO).
 
 Model checking
 ==============
