@@ -122,7 +122,7 @@ Closed:
   `make fault-frozen`, `make fault-timing-summary`).
 - Hand-off views of every level and revision (`make handoff`) and the
   timing summary (`make timing-summary`).
-- CI (`make ci`) took 7 min 9 s on a clean clone at commit `c558eab`, while a sign-off run shared the machine.
+- CI (`.ci/run`, which runs `make ci`) took 5 min 34 s on a clean clone at commit `8cca416`.
 
 Open (each stands in `signoff/pending` with its figure):
 
