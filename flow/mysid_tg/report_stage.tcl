@@ -194,15 +194,19 @@ report_clock_skew -scenes fast -digits 1
 
 # Find the worst clock transition
 set clock_slew 0
+set clock_slew_net none
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal] } { continue }
     set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
-    if { $slew ne "" } { set clock_slew [expr { max($clock_slew, $slew) }] }
+    if { $slew ne "" && $slew > $clock_slew } {
+      set clock_slew $slew
+      set clock_slew_net [$net getName]
+    }
   }
 }
-puts [format "worst clock transition %.1f ps" $clock_slew]
+puts [format "worst clock transition %.1f ps on %s" $clock_slew $clock_slew_net]
 
 # Count cells, area and hold buffers
 set cell_area 0
