@@ -1530,7 +1530,10 @@ root of its own register tree so that the partitions' flops are clocked
 about 20 ps after the top's own. The branch buffers of all partitions are
 chosen together, to bring their mean insertions closest, and after global
 routing every group of the top's registers that arrives more than 10 ps
-early gets a delay buffer (run record Top closure). The release run gives:
+early gets a delay buffer (run record Top closure). The register tree's
+wire between two of its cells is held to 60 um and each leaf cluster to
+20 um across, so that no inner net of the tree is slower than its
+register pins (run record Top register tree). The release run gives:
 
 .. list-table::
    :header-rows: 1
