@@ -213,6 +213,24 @@ after detailed routing, and area is the die.
      - not rerouted globally
      - 0
      - 437.9 x 219.0
+   * - mysid_tg
+     - register tree with 60 um wires and 20 um leaf clusters (run record Top register tree)
+     - routed, GDS
+     - +13.7
+     - 0
+     - +16.6
+     - 3 edges
+     - 0
+     - 437.9 x 219.0
+   * - mysid_tg_b0
+     - B0 ECO on that top, no cell changed
+     - ECO routed, GDS
+     - +13.8
+     - 0
+     - +11.6
+     - not rerouted globally
+     - 0
+     - 437.9 x 219.0
 
 Sign-off runs
 -------------
