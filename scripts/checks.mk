@@ -45,6 +45,7 @@ CHECK_SRAM_LEAD_PS = 20
 CHECK_PARTITION_SPREAD_PS = 28
 CHECK_MISMATCH_PS = 16
 CHECK_TOP_SPREAD_PS = 26
+CHECK_CLOCK_SLEW_PS = 60
 CHECK_SLVT_SHARE = 0.25
 CHECK_ECO_SHARE = 0.03
 CHECK_UTILIZATION_mysid_engine = 0.54
@@ -70,7 +71,7 @@ CHECK_UTILIZATION_TOLERANCE = 0.03
 CHECK_PARTITIONS = $(filter-out mysid_tg,$(CHECK_LEVELS))
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECK_CORNERS = slow fast
-CHECK_GROUPS = check-flat-timing check-clock-insertion check-cell-mix check-utilization check-b0-counts
+CHECK_GROUPS = check-flat-timing check-clock-insertion check-clock-nets check-cell-mix check-utilization check-b0-counts
 
 .PHONY: own-checks check-faults $(CHECK_GROUPS)
 
@@ -95,6 +96,7 @@ define run_timer
 	  CHECK_CLOCK=clk CHECK_INSERTION_PS=$(CHECK_INSERTION_PS) CHECK_SKEW_PS=$(CHECK_SKEW_PS) \
 	  CHECK_SRAM_LEAD_PS=$(CHECK_SRAM_LEAD_PS) CHECK_PARTITION_SPREAD_PS=$(CHECK_PARTITION_SPREAD_PS) \
 	  CHECK_MISMATCH_PS=$(CHECK_MISMATCH_PS) CHECK_TOP_SPREAD_PS=$(CHECK_TOP_SPREAD_PS) CHECK_ECO_SHARE=$(CHECK_ECO_SHARE) \
+	  CHECK_CLOCK_SLEW_PS=$(CHECK_CLOCK_SLEW_PS) \
 	  timeout $(CHECK_TIMEOUT) sta -no_init -exit $(1) 2>&1; echo $$? > $(9).status; } \
 	  | tee $(9) | grep --line-buffered -v -e '^Warning' -e '^\[WARNING' -e 'OpenSTA' -e 'License' -e 'free software' \
 	    -e 'under certain' -e 'ABSOLUTELY NO' -e '^$$'; \
@@ -115,6 +117,11 @@ $(foreach revision,$(CHECK_REVISIONS),$(foreach level,$(CHECK_LEVELS),$(foreach 
   $(eval $(call timer_rules,flat-timing,$(level),$(corner),flat_timing,$(revision))) \
   $(eval $(call timer_rules,clock-insertion,$(level),$(corner),clock_insertion,$(revision))) \
   $(eval $(call timer_rules,b0-counts,$(level),$(corner),b0_counts,$(revision))))))
+
+# Clock nets are judged at the slow corner alone, where the specification
+# sets their limit and every transition is longest.
+$(foreach revision,$(CHECK_REVISIONS),$(foreach level,$(CHECK_LEVELS), \
+  $(eval $(call timer_rules,clock-nets,$(level),slow,clock_nets,$(revision)))))
 
 # Layout checks of each level and revision
 #   $(1) level, $(2) revision
@@ -138,6 +145,7 @@ $(foreach revision,$(CHECK_REVISIONS),$(foreach level,$(CHECK_LEVELS),$(eval $(c
 check_names = $(foreach level,$(1),$(level)$(call revision_suffix,$(REVISION)))
 check-flat-timing: $(foreach name,$(call check_names,$(CHECK_LEVELS)),$(foreach corner,$(CHECK_CORNERS),check-flat-timing-$(name)-$(corner)))
 check-clock-insertion: $(foreach name,$(call check_names,$(CHECK_LEVELS)),$(foreach corner,$(CHECK_CORNERS),check-clock-insertion-$(name)-$(corner)))
+check-clock-nets: $(foreach name,$(call check_names,$(CHECK_LEVELS)),check-clock-nets-$(name)-slow)
 check-b0-counts: $(foreach name,$(call check_names,$(CHECK_LEVELS)),$(foreach corner,$(CHECK_CORNERS),check-b0-counts-$(name)-$(corner)))
 check-cell-mix: $(foreach name,$(call check_names,$(CHECK_LEVELS)),check-cell-mix-$(name))
 check-utilization: $(foreach name,$(call check_names,$(CHECK_PARTITIONS)),check-utilization-$(name))
@@ -145,7 +153,7 @@ check-utilization: $(foreach name,$(call check_names,$(CHECK_PARTITIONS)),check-
 # Names of every own check of a revision, for the sign-off summary
 own_check_targets = $(foreach level,$(CHECK_LEVELS),$(foreach check,flat-timing clock-insertion b0-counts, \
     $(foreach corner,$(CHECK_CORNERS),check-$(check)-$(level)$(call revision_suffix,$(1))-$(corner))) \
-  check-cell-mix-$(level)$(call revision_suffix,$(1))) \
+  check-clock-nets-$(level)$(call revision_suffix,$(1))-slow check-cell-mix-$(level)$(call revision_suffix,$(1))) \
   $(foreach level,$(CHECK_PARTITIONS),check-utilization-$(level)$(call revision_suffix,$(1)))
 
 # Show that every check fails on a bad input
@@ -169,11 +177,13 @@ define expect_failure
 	fi
 endef
 
-.PHONY: fault-b0-counts fault-b0-counts-b0 fault-utilization
+.PHONY: fault-clock-nets fault-b0-counts fault-b0-counts-b0 fault-utilization
 fault-flat-timing-%:
 	$(call run_timer,scripts/flat_timing.tcl,case_top,$(fault_corner),$(fault_revision),$(FAULT_NETLIST),$(FAULT_PARASITICS),$(FAULT_SDC),$(FAULT_PARTS),$(FAULT_LOGS)/fault-flat-timing-$*.run.log)
 fault-clock-insertion-%:
 	$(call run_timer,scripts/clock_insertion.tcl,case_top,$(fault_corner),$(fault_revision),$(FAULT_NETLIST),$(FAULT_PARASITICS),$(FAULT_SDC),$(FAULT_PARTS),$(FAULT_LOGS)/fault-clock-insertion-$*.run.log)
+fault-clock-nets:
+	$(call run_timer,scripts/clock_nets.tcl,case_top,slow,a0,$(FAULT_NETLIST),$(FAULT_PARASITICS),$(FAULT_SDC),$(FAULT_PARTS),$(FAULT_LOGS)/fault-clock-nets.run.log)
 fault-b0-counts:
 	$(call run_timer,scripts/b0_counts.tcl,case_top,slow,a0,$(FAULT_NETLIST),$(FAULT_PARASITICS),$(FAULT_SDC),$(FAULT_PARTS) u_lost case_lost,$(FAULT_LOGS)/fault-b0-counts.run.log)
 fault-b0-counts-b0:
@@ -192,6 +202,7 @@ check-faults:
 	$(call expect_failure,flat-timing-fast,fault-flat-timing-fast-a0)
 	$(call expect_failure,flat-timing-fast-b0,fault-flat-timing-fast-b0)
 	$(call expect_failure,clock-insertion-slow,fault-clock-insertion-slow-a0)
+	$(call expect_failure,clock-nets,fault-clock-nets)
 	$(call expect_failure,b0-counts,fault-b0-counts)
 	$(call expect_failure,b0-counts-b0,fault-b0-counts-b0)
 	$(call expect_failure,cell-mix,fault-cell-mix-a0)

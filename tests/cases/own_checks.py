@@ -25,6 +25,8 @@ COMPONENTS 6 ;
 END COMPONENTS
 END DESIGN
 """,
+    # The partition clocks its flop through a buffer, a clock gate and two
+    # inverters, and only the last clock net is slow.
     "case_part.spef": """\
 *SPEF "IEEE 1481-1998"
 *DESIGN "case_part"
@@ -57,14 +59,47 @@ q O
 2 clk:1 clock_buffer:A 10
 *END
 
-*D_NET clk_local 0.6
+*D_NET clk_buffered 0.001
 *CONN
 *I clock_buffer:Y O
+*I clock_gate:CLK I
+*CAP
+1 clk_buffered:1 0.001
+*RES
+1 clock_buffer:Y clk_buffered:1 10
+2 clk_buffered:1 clock_gate:CLK 10
+*END
+
+*D_NET clk_gated 0.001
+*CONN
+*I clock_gate:GCLK O
+*I clock_inverter:A I
+*CAP
+1 clk_gated:1 0.001
+*RES
+1 clock_gate:GCLK clk_gated:1 10
+2 clk_gated:1 clock_inverter:A 10
+*END
+
+*D_NET clk_inverted 0.001
+*CONN
+*I clock_inverter:Y O
+*I clock_driver:A I
+*CAP
+1 clk_inverted:1 0.001
+*RES
+1 clock_inverter:Y clk_inverted:1 10
+2 clk_inverted:1 clock_driver:A 10
+*END
+
+*D_NET clk_local 0.6
+*CONN
+*I clock_driver:Y O
 *I capture:CLK I
 *CAP
 1 clk_local:1 0.6
 *RES
-1 clock_buffer:Y clk_local:1 200
+1 clock_driver:Y clk_local:1 200
 2 clk_local:1 capture:CLK 200
 *END
 
@@ -72,11 +107,13 @@ q O
 *CONN
 *P d I
 *I capture:D I
+*I clock_gate:ENA I
 *CAP
 1 d:1 0.001
 *RES
 1 d d:1 10
 2 d:1 capture:D 10
+3 d:1 clock_gate:ENA 10
 *END
 
 *D_NET q 0.001
@@ -95,8 +132,14 @@ module case_part (clk, d, q);
   input clk;
   input d;
   output q;
+  wire clk_buffered;
+  wire clk_gated;
+  wire clk_inverted;
   wire clk_local;
-  BUFx2_ASAP7_75t_R clock_buffer (.A(clk), .Y(clk_local));
+  BUFx2_ASAP7_75t_R clock_buffer (.A(clk), .Y(clk_buffered));
+  ICGx1_ASAP7_75t_R clock_gate (.CLK(clk_buffered), .ENA(d), .SE(1'b0), .GCLK(clk_gated));
+  INVx2_ASAP7_75t_R clock_inverter (.A(clk_gated), .Y(clk_inverted));
+  INVx2_ASAP7_75t_R clock_driver (.A(clk_inverted), .Y(clk_local));
   DFFHQNx1_ASAP7_75t_R capture (.CLK(clk_local), .D(d), .QN(q));
 endmodule
 """,
