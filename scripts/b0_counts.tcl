@@ -1,6 +1,7 @@
 # B0 change counts and limits of each level
 
 source [file dirname [info script]]/flat_design.tcl
+source [file dirname [info script]]/clock_network.tcl
 
 set eco_share $::env(CHECK_ECO_SHARE)
 
@@ -47,7 +48,10 @@ proc report_budget { level text } {
 }
 
 # Count data nets by transition at the slow corner
+# Every net of the traced clock network is left out, including the nets
+# between clock buffers, which reach no register clock pin.
 if { $corner eq "slow" } {
+  trace_clock_network
   set found [dict create]
   foreach level [dict keys $copies] {
     dict set found $level [dict create over_90 {} over_120 {} worst 0.0 worst_net none]
@@ -57,31 +61,29 @@ if { $corner eq "slow" } {
     lappend nets {*}[get_nets $instance/*]
   }
   puts "reading the transitions of [llength $nets] nets"
+  set data_nets 0
+  set clock_nets 0
   foreach net $nets {
+    set name [get_full_name $net]
+    if { [dict exists $::clock_network_nets $name] } {
+      incr clock_nets
+      continue
+    }
     set pins [get_pins -quiet -of_objects $net]
     set ports [get_ports -quiet -of_objects $net]
     if { [llength $pins] + [llength $ports] < 2 } {
       continue
     }
+    incr data_nets
     set slew 0.0
-    set clocked 0
     foreach pin $pins {
-      if { [get_property $pin is_hierarchical] } {
-        continue
+      if { ![get_property $pin is_hierarchical] } {
+        set slew [expr { max($slew, [get_property $pin slew_max]) }]
       }
-      if { [get_property $pin is_clock] } {
-        set clocked 1
-        break
-      }
-      set slew [expr { max($slew, [get_property $pin slew_max]) }]
-    }
-    if { $clocked } {
-      continue
     }
     foreach port $ports {
       set slew [expr { max($slew, [get_property $port slew_max]) }]
     }
-    set name [get_full_name $net]
     set level [level_name $name]
     set counts [dict get $found $level]
     if { $slew > [dict get $counts worst] } {
@@ -95,6 +97,7 @@ if { $corner eq "slow" } {
     }
     dict set found $level $counts
   }
+  puts "$data_nets data nets read, $clock_nets clock nets left out"
   dict for { level counts } $found {
     set over_90 [llength [lsort -unique [dict get $counts over_90]]]
     set over_120 [llength [lsort -unique [dict get $counts over_120]]]
