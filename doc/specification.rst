@@ -1569,6 +1569,16 @@ take 51 and 43 ps at SS against about 33 ps elsewhere, and the net into
 ``clkbuf_leaf_6_clk`` reaches 82.5 ps at SS and 79.4 ps at TT, over the
 60 ps limit on clock nets. Both misses stand in the pending list.
 
+The own check ``make check-clock-nets`` traces each clock from its port
+through every buffer, inverter and clock gate to the register and SRAM
+clock pins, flat through the partitions, and judges every net of that
+network at SS. It runs at the slow corner only, because every clock net is
+faster at FF (worst of A0: engine 36.4 ps, builder 48.9 ps). On the
+release run's layouts that net (``clknet_5_3__f_clk``) is the only one of
+the 2,214 nets of the flat top's clock network over 60 ps, in both
+revisions. The partitions' worst nets are 55.7 ps in the engine and 59.0 ps
+(A0) and 59.7 ps (B0) in the builder.
+
 Power grid
 ==========
 
@@ -1639,9 +1649,10 @@ fits in that count:
 
 The B0 change count is estimated per level from A0's reports before the
 ECO runs (``make check-b0-counts``): the data nets between 90 and 120 ps
-at SS, and the hold endpoints with 0 to 5 ps of A0 slack at FF. The ECO
-repairs with margins of its own, so it changes more cells than the estimate
-where a net or an endpoint lies just inside the B0 limit. The release run
+at SS, and the hold endpoints with 0 to 5 ps of A0 slack at FF. The count
+leaves out every net of the clock network that ``make check-clock-nets``
+traces. The ECO repairs with margins of its own, so it changes more cells
+than the estimate where a net or an endpoint lies just inside the B0 limit. The release run
 gives:
 
 .. list-table::
@@ -1671,7 +1682,7 @@ gives:
    * - B0 worst data transition at SS
      - 81.6 ps
      - 89.3 ps
-     - 82.5 ps
+     - 79.0 ps
    * - B0 setup at SS, hold at FF
      - +41.3, +6.2 ps
      - +18.6, +6.8 ps
@@ -1680,7 +1691,11 @@ gives:
 The engine's one added buffer mends the one endpoint under the ECO's 6 ps
 hold margin, and the builder's buffers and resized cells bring its 16 slow
 nets and the nets within 5% of the limit under 90 ps. The figures are the
-sign-off command's in the whole B0 runs (run record B0 ECO).
+sign-off command's in the whole B0 runs (run record B0 ECO), except the
+top's worst data transition, which is the own check's on the release run's
+B0 layout with its clock network left out (``make check-b0-counts
+REVISION=b0``). The 82.5 ps that the run record gives is the clock net
+``clknet_5_3__f_clk``.
 
 Model checking
 ==============

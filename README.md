@@ -55,7 +55,7 @@ A0:
 | flat timing across the levels | at least 0 | | | +29.3 ps setup at SS, +10.8 ps hold at FF | `make check-flat-timing` |
 | data transition | 120 ps (90 ps on SRAM inputs and partition ports) | met | met, worst 112.3 ps | met | whole runs |
 | clock transition at the registers | 60 ps | 29.7 ps | 32.7 ps | 37.1 ps | whole runs |
-| clock transition on every clock net | 60 ps | | | 82.5 ps at SS on one net (open) | `make check-b0-counts`, top whole run's electrical report |
+| clock transition on every clock net | 60 ps | 55.7 ps | 59.0 ps | 82.5 ps at SS on one net (open) | `make check-clock-nets`, top whole run's electrical report |
 | insertion, top `clk` pin to every flop and SRAM | at most 595 ps | | | 515.8 ps SS, 302.2 ps FF | `make check-clock-insertion` |
 | skew across all levels | at most 100 ps | | | 63.9 ps SS, 37.8 ps FF | `make check-clock-insertion` |
 | skew shares: partition spread, partition mismatch, top's own flops | 28, 16, 26 ps | 16.3 ps | 22.2 ps | 13.3, 34.9 ps SS (open) | `make check-clock-insertion` |
@@ -78,7 +78,8 @@ B0, with hold uncertainty 10 ps and 90 ps on data nets:
 | instances changed by the ECO | at most 3% | 1 of 17,571, 0.006% | 93 of 60,189, 0.15% | 1 of 23,073, 0.004% | whole runs, frozen and goals |
 | setup slack at SS | at least 0 | +41.3 ps | +18.6 ps | +6.2 ps | whole runs |
 | hold slack at FF, 10 ps uncertainty | at least 0 | +6.2 ps | +6.8 ps | +6.2 ps | whole runs |
-| data transition | 90 ps | 81.6 ps | 89.3 ps | 82.5 ps | whole runs |
+| data transition | 90 ps | 81.6 ps | 89.3 ps | 79.0 ps | whole runs, top `make check-b0-counts REVISION=b0` |
+| clock transition on every clock net | 60 ps | 55.7 ps | 59.7 ps | 82.5 ps at SS on one net (open) | `make check-clock-nets REVISION=b0` |
 | flat timing across the levels, 10 ps hold uncertainty | at least 0 | | | +23.2 ps setup at SS, +6.2 ps hold at FF | `make check-flat-timing REVISION=b0` |
 | hold buffers | under 10% of cell area | 3.0% | 2.6% | 4.3% | `make check-cell-mix REVISION=b0` |
 | insertion and skew | 595 ps, 100 ps | | | 515.8 ps and 63.9 ps at SS, 302.3 ps and 37.9 ps at FF | `make check-clock-insertion REVISION=b0` |
@@ -115,11 +116,12 @@ Closed:
   table and the ECO share as a goal, and an own check of macro places and
   the power grid (run record B0 ECO).
 - The project's own checks on both revisions: scan shift through every
-  chain and the four-state reset simulation, insertion, skew, cell mix,
-  utilization and flat timing on the sign-off command's extraction (run
-  record Flat timing extraction). Each is seen to fail on a bad input
-  (`make check-faults`, `make scan-fault`, `make reset-fault`,
-  `make fault-frozen`, `make fault-timing-summary`).
+  chain and the four-state reset simulation, insertion, skew, the
+  transition of every clock net, cell mix, utilization and flat timing on
+  the sign-off command's extraction (run record Flat timing extraction).
+  Each is seen to fail on a bad input (`make check-faults`,
+  `make scan-fault`, `make reset-fault`, `make fault-frozen`,
+  `make fault-timing-summary`).
 - Hand-off views of every level and revision (`make handoff`) and the
   timing summary (`make timing-summary`).
 - CI (`.ci/run`, which runs `make ci`) took 5 min 34 s on a clean clone at commit `8cca416`.
