@@ -177,13 +177,15 @@ define expect_failure
 	fi
 endef
 
-.PHONY: fault-clock-nets fault-b0-counts fault-b0-counts-b0 fault-utilization
+.PHONY: fault-clock-nets fault-clock-nets-virtual fault-b0-counts fault-b0-counts-b0 fault-utilization
 fault-flat-timing-%:
 	$(call run_timer,scripts/flat_timing.tcl,case_top,$(fault_corner),$(fault_revision),$(FAULT_NETLIST),$(FAULT_PARASITICS),$(FAULT_SDC),$(FAULT_PARTS),$(FAULT_LOGS)/fault-flat-timing-$*.run.log)
 fault-clock-insertion-%:
 	$(call run_timer,scripts/clock_insertion.tcl,case_top,$(fault_corner),$(fault_revision),$(FAULT_NETLIST),$(FAULT_PARASITICS),$(FAULT_SDC),$(FAULT_PARTS),$(FAULT_LOGS)/fault-clock-insertion-$*.run.log)
 fault-clock-nets:
 	$(call run_timer,scripts/clock_nets.tcl,case_top,slow,a0,$(FAULT_NETLIST),$(FAULT_PARASITICS),$(FAULT_SDC),$(FAULT_PARTS),$(FAULT_LOGS)/fault-clock-nets.run.log)
+fault-clock-nets-virtual:
+	$(call run_timer,scripts/clock_nets.tcl,case_top,slow,a0,$(FAULT_NETLIST),$(FAULT_PARASITICS),$(FAULT_CASES)/case_virtual.sdc,$(FAULT_PARTS),$(FAULT_LOGS)/fault-clock-nets-virtual.run.log)
 fault-b0-counts:
 	$(call run_timer,scripts/b0_counts.tcl,case_top,slow,a0,$(FAULT_NETLIST),$(FAULT_PARASITICS),$(FAULT_SDC),$(FAULT_PARTS) u_lost case_lost,$(FAULT_LOGS)/fault-b0-counts.run.log)
 fault-b0-counts-b0:
@@ -203,6 +205,7 @@ check-faults:
 	$(call expect_failure,flat-timing-fast-b0,fault-flat-timing-fast-b0)
 	$(call expect_failure,clock-insertion-slow,fault-clock-insertion-slow-a0)
 	$(call expect_failure,clock-nets,fault-clock-nets)
+	$(call expect_failure,clock-nets-virtual,fault-clock-nets-virtual)
 	$(call expect_failure,b0-counts,fault-b0-counts)
 	$(call expect_failure,b0-counts-b0,fault-b0-counts-b0)
 	$(call expect_failure,cell-mix,fault-cell-mix-a0)

@@ -154,6 +154,14 @@ set_clock_uncertainty -hold 200 [get_clocks clk]
 set_input_delay -clock clk 0 [get_ports din]
 set_output_delay -clock clk 0 [get_ports dout]
 """,
+    "case_virtual.sdc": """\
+# Clock without a source
+
+# Leave the clock virtual, so that no clock net can be traced
+create_clock -name clk -period 30
+set_input_delay -clock clk 0 [get_ports din]
+set_output_delay -clock clk 0 [get_ports dout]
+""",
     "case_top.spef": """\
 *SPEF "IEEE 1481-1998"
 *DESIGN "case_top"
