@@ -245,8 +245,9 @@ within one engine fall short of it:
 * A sparse set with one eligible connection in each 32-bit group of
   indices, whose banks repeat every third pick, gets about three frames in
   four cycles.
-* A connection that streams alone loses up to four slots for every command
-  that arrives for another connection in its bank.
+* A connection that streams alone loses some slots for every command that
+  arrives for another connection in its bank. The Mysid-TG specification
+  gives the count in its section Bank rule.
 
 The first two are avoided when connection ids are spread evenly over all
 four values of index bits 1:0.

@@ -504,6 +504,17 @@ Two further bars keep the mask from starving anyone:
   three cycles. Without the bar, a command could wait for as long as one busy
   connection in its bank kept being picked.
 
+The starvation bar bounds how long a passed-over connection waits. From the
+cycle after the pass-over, no other index of its bank enters P2, so only the
+picks already in R1, R2 and U can still hold its bank. The connection is
+picked in the first cycle in which picks are allowed, no command of its bank
+waits in front of P2, and U holds nothing of its bank or holds the connection
+itself, whose record is then forwarded. That cycle comes at most four cycles
+after the pass-over. Cycles in which picks are not allowed (``cmd_enable``
+low, no descriptor credit, or a command entering P2), cycles in which a
+command of its bank waits, and the cycle in which such a command is in U add
+to the four.
+
 With these rules, one connection alone gets one descriptor a cycle, and so
 does a dense set of eligible connections that spans two or more banks, or
 a set whose banks rotate through all four. Up to three connections in one
@@ -519,9 +530,13 @@ one bank. The design falls below one descriptor a cycle in three cases:
   banks repeat every third pick gets about three descriptors in four
   cycles. Each pick then meets the write-back of the pick three ahead of it
   in its bank, and P2 has no other candidate in its group.
-* While a command waits for another index of its bank, a connection that
-  streams alone loses up to three slots to the command bar, plus the slot
-  that the command takes.
+* A connection that streams alone loses five slots to each command for
+  another index of its bank. Three are lost while the command waits behind
+  the connection's picks in R1, R2 and U, one is the slot that the command
+  takes, and one is the cycle in which the command is in U. In that cycle the
+  connection is passed over, and the starvation register returns it in the
+  next cycle as U's exempt index. A command in another bank, or for the
+  connection itself, costs only the slot that it takes.
 
 The controller avoids the first two by spreading connection ids evenly over
 all four values of index bits 1:0. Four engines together still fill the MAC
@@ -1870,7 +1885,8 @@ Each counterexample is a directed engine test:
    * - C5
      - a FEED on a closed index 0 beside a streaming 4 in bank 0 costs 4 at
        most four slots and is dropped once
-     - not yet a run
+     - ``command_wait``, in which the RTL's streaming connection loses five
+       slots (section Bank rule)
    * - C6
      - one segment and a FIN on 4 leave exactly two descriptors, and the
        stale picks return their credits
@@ -1925,10 +1941,12 @@ bench check.
      - pass, 2,048 descriptors in 2,048 cycles
    * -
      - ``command_wait``
-     - a FEED beside a connection picked every cycle, in each bank, and
-       commands dropped on entry beside it
+     - a FEED beside a connection picked every cycle, in each bank,
+       commands dropped on entry beside it, and the slots that the streaming
+       connection loses to single commands in its bank and elsewhere
      - pass, first descriptor 16 cycles after the FEED against 13 with the
-       bank idle
+       bank idle, five slots lost to a command in the bank and one to any
+       other
    * -
      - ``lifecycle``
      - OPEN, FEED, CLOSE, FIN, and reopen in mid-stream and while closing

@@ -16,6 +16,7 @@ module mysid_engine_tb;
   localparam int COMMAND_WAIT_LIMIT = 8;
   localparam int COMMAND_CREDIT_LATENCY = 3;
   localparam int DROP_LATENCY = 7;
+  localparam int SHARED_BANK_LOSS = 5;
 
   // Ports
   logic clk = 1'b0;
@@ -133,6 +134,12 @@ module mysid_engine_tb;
   int worst_gap_connection = 0;
   longint command_cycle[int];
   longint first_descriptor_cycle[int];
+
+  // Slots lost by a streaming connection
+  bit counting_losses = 1'b0;
+  int streaming_index = -1;
+  int lost_slots = 0;
+  descriptor_t descriptor_seen;
 
   // Round-robin order
   bit order_checking = 1'b0;
@@ -311,6 +318,12 @@ module mysid_engine_tb;
           fail($sformatf("descriptor %0d cycles after cmd_enable fell", enable_low_cycles));
         end
         check_descriptor(descriptor_t'(desc_data));
+      end
+      if (counting_losses) begin
+        descriptor_seen = descriptor_t'(desc_data);
+        if (!desc_valid || int'(descriptor_seen.connection[9:0]) != streaming_index) begin
+          lost_slots++;
+        end
       end
 
       // Check the idle flag against work the bench knows of
@@ -818,6 +831,9 @@ module mysid_engine_tb;
     longint worst;
     command_t command_word;
     int index;
+    int targets[$];
+    int expected;
+    int shared_loss;
 
     open_connection(busy, 64);
     foreach (others[k]) begin
@@ -894,6 +910,33 @@ module mysid_engine_tb;
       wait_cycles(random_below(4));
     end
     note($sformatf("dropped commands beside busy connection %0d entered at once", busy));
+
+    // Count the slots that the busy connection loses to one command at a time, the last on a closed index
+    targets = others;
+    targets.push_back(busy);
+    targets.push_back(busy + 4 * 11);
+    feed(busy, 64 * 1000);
+    wait_cycles(20);
+    streaming_index = busy;
+    shared_loss = 0;
+    foreach (targets[k]) begin
+      expected = (targets[k] != busy && targets[k] % BANKS == busy % BANKS) ? SHARED_BANK_LOSS : 1;
+      for (int trial = 0; trial < 2; trial++) begin
+        lost_slots = 0;
+        counting_losses = 1'b1;
+        feed(targets[k], 0);
+        wait_cycles(30);
+        counting_losses = 1'b0;
+        if (expected == SHARED_BANK_LOSS && lost_slots > shared_loss) begin
+          shared_loss = lost_slots;
+        end
+        if (lost_slots != expected) begin
+          fail($sformatf("streaming connection %0d lost %0d slots to a FEED for connection %0d, expected %0d", busy,
+                         lost_slots, targets[k], expected));
+        end
+      end
+    end
+    note($sformatf("busy connection %0d lost up to %0d slots to a command in its bank", busy, shared_loss));
 
     // Abort the long grant
     open_connection(busy, 64);
