@@ -1999,7 +1999,8 @@ bench check.
      - pass
    * -
      - ``reset``
-     - core reset in mid-frame and a descriptor in the first cycle after it
+     - core reset in mid-frame, outputs low from the second cycle of the
+       reset, and a descriptor in the first cycle after it
      - pass, after a fix that put the builder's pin registers on the port's
        own reset
    * -
@@ -2061,8 +2062,9 @@ bench check.
      - pass, every connection served within two rounds, idle never early
 
 The benches pass on these rules. The builder's latency counts between the
-edges that sample ``desc_credit`` and the first beat's transfer. Outputs are
-ignored for the first four cycles of a reset and must then be low. At the
+edges that sample ``desc_credit`` and the first beat's transfer. The
+engine's outputs are ignored for the first four cycles of a reset and the
+builder's for the first two, and they must then be low. At the
 top, ``cmd_ready`` must be low within three ``clk`` cycles after ``rst_n``
 falls and ``mac_valid`` within five, and the bench measured exactly three
 and five. The first ``cmd_credit`` comes at least 256 cycles after the

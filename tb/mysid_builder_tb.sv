@@ -7,7 +7,7 @@ module mysid_builder_tb;
   import mysid_pkg::*;
   import mysid_ref_pkg::*;
 
-  localparam int RESET_SETTLE = 4;
+  localparam int RESET_SETTLE = 2;
   localparam int LATENCY_LIMIT = 16;
   localparam int TEMPLATE_WRITE_SPACING = 16;
   localparam int TEMPLATE_WRITE_CYCLES = 4;
