@@ -2028,8 +2028,9 @@ bench check.
      - pass
    * -
      - ``core_reset +seed=3``
-     - core reset alone in mid-traffic, a command and a ring access in the
-       first cycle after it, staged template words kept
+     - core reset alone in mid-traffic, after a MAC stall of 400 cycles that
+       fills the builder, a command and a ring access in the first cycle
+       after it, staged template words kept
      - pass
    * -
      - ``ring_reset +seed=4``

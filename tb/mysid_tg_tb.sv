@@ -989,12 +989,20 @@ module mysid_tg_tb;
       for (int word = 0; word < 6; word++) begin
         ring_write(REG_TEMPLATE_DATA, bench_templates[9][32 * word +: 32]);
       end
-      repeat (2500) @(posedge clk);
-      if (frames_seen == 0) begin
-        fail("no traffic before the core reset");
+      for (int waited = 0; frames_seen < 20; waited++) begin
+        if (waited > 5000) begin
+          fail($sformatf("%0d frames in 5000 cycles before the core reset", frames_seen));
+        end
+        @(posedge clk);
       end
 
+      // Stall the MAC so that the reset meets a full builder
+      ready_percent = 0;
+      repeat (400) @(posedge clk);
+      note($sformatf("MAC stalled for 400 cycles after %0d frames", frames_seen));
+
       assert_core_reset();
+      ready_percent = 80;
       repeat (6) @(posedge ring_clk);
       read_status(status);
       if (status[2] !== 1'b1) begin
