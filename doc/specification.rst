@@ -2082,7 +2082,9 @@ keeps its template macros and info table through the reset, but the
 reference model clears its info table on reset, so the top bench writes the
 templates again after every core reset.
 
-The sign-off command's bench, mutant and coverage checks on the RTL gave:
+The sign-off command's bench, mutant and coverage checks of each level
+(``--only bench,mutants,coverage``), run on the frozen RTL with the benches
+described above, gave:
 
 .. list-table::
    :header-rows: 1
@@ -2093,7 +2095,7 @@ The sign-off command's bench, mutant and coverage checks on the RTL gave:
      - control-logic mutants caught
      - line and branch coverage
    * - engine
-     - 29 of 30
+     - 30 of 30
      - 20 of 20
      - 100%, 100%
    * - builder
@@ -2102,42 +2104,86 @@ The sign-off command's bench, mutant and coverage checks on the RTL gave:
      - 100%, 100%
    * - top
      - 28 of 30
-     - 19 of 20
+     - 20 of 20
      - 100%, 99.8%
 
-The partitions' surviving mutants are these:
+The draw was the same as in the release run, so each mutant kept its
+number. Every mutant that survived a level's draw in either run is listed
+below with its answer. Each answered by an argument changes a value that no
+input within the interface's rules brings to a port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 18 30 52
 
    * - survivor
-     - reason
+     - change
+     - answer
    * - engine 22
-     - a bit of the starved-index compare, which changes the pick order
-       under the bank rule, and this specification leaves that order open
+     - bit 1 of the starved index held at 1 in the compare with U's index,
+       so a starved connection in bank 0 or 1 is not picked while U holds
+       its own earlier pick
+     - caught by engine ``command_wait``, in which the streaming connection
+       loses seven slots to a command in its bank instead of the five of
+       section Bank rule
    * - builder 8
-     - a half-cycle early load of FIFO slot 0, which eight credits never
-       expose
+     - slot 0 of the input FIFO loaded on the falling clock edge, half a
+       cycle early
+     - argument. A slot is written only after the descriptor that it held
+       has been popped, because the sender holds one of eight credits for
+       each descriptor. The new entry is counted only in the cycle after its
+       write, so it cannot be popped earlier, and no head field is read
+       outside a pop. The early half cycle is therefore never seen.
    * - builder 17
-     - bit 17 of the odd payload sum, which is never reached because the
-       sum is at most 96,860
+     - bit 17 of the odd payload sum held at 0
+     - argument. A payload run holds every second byte of the payload
+       (``(s + i) mod 256``), so its terms share one parity. The frame rule
+       ``H + n`` at most 1,514 with ``H`` at least 54 gives at most 1,460
+       payload bytes and 730 terms. Five whole periods of the 128 odd
+       values sum to 81,920, and the largest 90 odd values left (77 to 255)
+       add 14,940, so the sum is at most 96,860, below 2\ :sup:`17` =
+       131,072.
    * - builder control 97
-     - an info word taken one cycle later, within the four cycles that a
-       template write may take
+     - ``write_valid`` inverted in the info table's write enable, so the
+       info word is written one cycle later and rewritten with the same
+       word until the next template write
+     - argument. The interface gives a template write four cycles to
+       complete and asks for 16 cycles between writes, so the late write
+       lands in time and the rewrites change nothing. Before the first
+       template write after power-up the entry that the held index names
+       can take an undefined word, but every entry must be written before a
+       command names its template.
+   * - top 8
+     - the sequence increment of a FIN made 0 instead of 1
+     - argument. A FIN closes the record, and a closed record's local
+       sequence number never reaches a descriptor: a pick of it emits
+       nothing, FEED and CLOSE on it are dropped, and OPEN loads a new
+       sequence number.
+   * - top 18
+     - no reset on the builder's ``desc_credit`` register, so a pop in the
+       builder's first reset cycle sends one more credit
+     - argument at the top. The builder and the descriptor arbiter take
+       their resets from the same synchronized core reset, registered once,
+       and the builder registers it once more. The synchronizer holds the
+       core reset low for at least three cycles, so the stray credit always
+       reaches the arbiter while its own reset holds. At the builder's pins
+       the pulse breaks the rule that outputs take their reset values one
+       cycle after ``rst_n`` falls. The builder bench's ``reset`` run checks
+       that rule and fails on a copy of the RTL without this reset. The
+       builder's own draw does not contain the mutant, so the figures above
+       do not count that check.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit ``93afde2``. The last change of function was at
 commit ``f34d4d6``, in which the top's FIFOs came to store 109 bits an
-entry, and the mutant and coverage figures above were measured there. Commit
-``93afde2`` writes each FIFO entry of the top as a register of its own and
-the distributor's credit counters as a packed array, because the sign-off
-command's RTL check inferred both as memories that no library maps. It
-changes no function, and all twelve top bench runs pass on it. A later RTL
-change needs a written reason: a failing test, a finding of a design review,
-or a sign-off or layout report that shows a fault in the RTL.
+entry. Commit ``93afde2`` writes each FIFO entry of the top as a register of
+its own and the distributor's credit counters as a packed array, because the
+sign-off command's RTL check inferred both as memories that no library maps.
+It changes no function, and all twelve top bench runs pass on it. A later
+RTL change needs a written reason: a failing test, a finding of a design
+review, or a sign-off or layout report that shows a fault in the RTL.
 
 Netlist checks
 --------------
