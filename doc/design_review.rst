@@ -125,8 +125,8 @@ its whole sign-off run is recorded in ``runs/signoff/mysid_tg.txt``.
      - high
      - A connection that the mask passes over is remembered, and every
        other pick from its bank is barred until it is picked.
-     - engine ``one_bank``, models ``engine_one_bank`` and
-       ``engine_one_bank_without_starvation_bar``
+     - engine ``one_bank`` and ``command_wait``, models
+       ``engine_one_bank`` and ``engine_one_bank_without_starvation_bar``
    * - S3
      - The addressed node forwards a hop count of zero, and the next node
        takes the same transaction.
