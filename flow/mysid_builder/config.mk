@@ -28,10 +28,20 @@ export CORE_AREA = 1.08 0.54 159.678 203.58
 export SCAN_CHAIN_ORDER = gate
 
 # East strip for the MAC output registers, between the buffer column and the pins
+# The strip is set after the scan swap, which rebuilds every register, and
+# keeps a lane for the port buffers along the core edge.
 export MAC_STRIP_WIDTH = 8.0
+export MAC_PORT_LANE_WIDTH = 2.0
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/mysid_builder/mac_strip.tcl
 
 # Clock tree
 # The tree of low-threshold buffers reaches about 245 ps at the slow corner
 # on extracted wires, under the partition's share of 250 to 300 ps. A
 # buffer at its root adds some 35 ps.
 export CLOCK_ROOT_BUFFERS = 1
+
+# Transition and load repair
+# The write data of the buffer column run up to 90 um along its west side,
+# where the router takes them down to M3 and M2. A fifth is kept in hand
+# against the extracted wires, where other partitions keep a tenth.
+export SLEW_MARGIN = 20

@@ -83,24 +83,3 @@ foreach { low high } [list [lindex $bottoms 3] [expr { [lindex $bottoms 2] + $he
   create_blockage -soft -region [list $template_right $low [expr { $template_right + $room }] $high]
 }
 puts "blocked the buffer channel and the strips in front of the SRAM pins"
-
-# Keep the MAC output registers in the east strip, next to their pins
-# They are found as the drivers of the mac_ output ports. The region only
-# holds them in; other cells may still use the strip.
-set strip_left [expr { round(($core_right - $::env(MAC_STRIP_WIDTH) + $::env(MACRO_ROWS_HALO_X)) * $dbu) }]
-set region [odb::dbRegion_create $block mac_strip]
-odb::dbBox_create $region $strip_left [$core yMin] [$core xMax] [$core yMax]
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region mac_strip]
-set members 0
-foreach port [get_ports -quiet mac_*] {
-  if { [get_property $port direction] ne "output" } { continue }
-  set net [[$block findBTerm [get_name $port]] getNet]
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      $group addInst [$iterm getInst]
-      incr members
-    }
-  }
-}
-puts "held $members MAC output registers in the east strip"
