@@ -83,13 +83,16 @@ set_output_delay {*}$core -min 0 $link_outputs
 
 # MAC client bus
 # The top's pins have 400 ps, and its port buffers and the east channel take
-# up to 40 ps more. That leaves 941 - 30 - 440 = 471 ps inside the builder,
-# which holds mac_ready's gate into the output pointer flops.
+# up to 40 ps more. That leaves 941 - 30 - 440 = 471 ps inside the builder
+# for mac_ready's gate into the output pointer flops.
+# The outputs also carry the builder's clock lag behind the top's registers,
+# from whose mean the top counts its budget: up to 55 ps of port buffer and
+# wire and 45 ps of lag give 500 ps, and 411 ps are left for the output stage.
 set mac_inputs [get_ports mac_ready]
 set mac_outputs [get_ports {mac_valid mac_data* mac_start mac_end mac_empty*}]
 set_input_delay {*}$core -max 440 $mac_inputs
 set_input_delay {*}$core -min 0 $mac_inputs
-set_output_delay {*}$core -max 440 $mac_outputs
+set_output_delay {*}$core -max 500 $mac_outputs
 set_output_delay {*}$core -min 0 $mac_outputs
 
 # Scan chains

@@ -1162,12 +1162,83 @@ therefore has a register stage every 150 um, which puts one register at
 mid-spine on the way to and from the engines that are farther from the
 spine's ends.
 
-The builder's MAC ports get 440 ps, the 400 ps at the top pins plus 40 ps
-for the port buffers in the east channel and their wire. The builder keeps
-941 - 440 - 30 = 471 ps for its MAC stages, the ``mac_ready`` gate into the
-output pointer included. In ``shift`` the partitions' scan ports get 4.5 ns,
-the top's 4 ns plus 500 ps of buffered wire from the south edge. In
-``func`` they keep the 600 ps link budget.
+The builder's ``mac_ready`` input gets 440 ps, the 400 ps at the top pin
+plus 40 ps for the port buffer in the east channel and its wire. The builder
+keeps 941 - 440 - 30 = 471 ps for the ``mac_ready`` gate into the output
+pointer. Its MAC outputs get 500 ps, because the top counts their 400 ps
+from the mean of its own registers, and the builder's registers are clocked
+after those. The builder keeps 941 - 500 - 30 = 411 ps from its mean clock
+arrival to the pin. In ``shift`` the partitions' scan ports get 4.5 ns, the
+top's 4 ns plus 500 ps of buffered wire from the south edge. In ``func`` they
+keep the 600 ps link budget.
+
+Interface budgets
+-----------------
+
+Each interface of the top is budgeted in three parts: the external delay at
+the top pin, the top's own wire and buffers between its pin and the
+partition's, and the partition's port budget. For a partition's output the
+partition's budget must cover the other two and the partition's clock lag
+behind the top's registers, so that the partition's own sign-off guarantees
+the top's path. For a partition's input the lag adds time to setup, so the
+budget needs only the top's wire. The top's figures are at SS on the
+sign-off command's extraction of the release run, read across the levels by
+the project's flat timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 26 20 18
+
+   * - interface
+     - external delay
+     - top's wire and buffers
+     - partition budget
+     - covers
+   * - MAC outputs (``mac_valid``, ``mac_data``, ``mac_start``,
+       ``mac_end``, ``mac_empty``)
+     - 400 ps
+     - 30 to 55 ps, one port buffer
+     - builder 500 ps
+     - 400 + 55 + 45 of clock lag
+   * - ``mac_ready``
+     - 400 ps
+     - 24 to 29 ps, one port buffer
+     - builder 440 ps
+     - 400 + 40
+   * - ``cmd_valid``, ``cmd_data``
+     - 480 ps
+     - 180 to 260 ps to the command skid buffer
+     - none, the top's registers
+     - 431 ps in the top
+   * - ``cmd_ready``
+     - 480 ps
+     - 192 ps from the skid buffer's register
+     - none, the top's register
+     - 431 ps in the top
+   * - ``ring_*``
+     - 4 ns on ``ring_clk``
+     - 114 to 628 ps in, 131 to 258 ps out
+     - none, the ring node's registers
+     - 6 ns less 30 ps
+   * - ``scan_*`` in ``shift``
+     - 4 ns
+     - 39 to 143 ps into the partitions' chains, 33 to 137 ps out
+     - partitions 4.5 ns
+     - 4 ns + 500 ps
+   * - ``scan_*`` in ``func``
+     - 480 ps
+     - as in ``shift``
+     - partitions 600 ps
+     - 480 + 120 ps
+
+The clock lag is the time by which the builder's mean register is clocked
+after the top's reference register. In the release run it was about 42 ps
+at SS, where the top's balance aims at 20 ps, and the budget takes 45 ps.
+A top tree that clocks the builder later than that eats into the builder's
+411 ps, and the top's sign-off then reads the difference on the MAC
+outputs. In ``func`` the scan chains carry nothing, and the top's wire into
+engine 2's chain (143 ps) is 23 ps more than the 600 ps link budget leaves,
+so only the top's own sign-off covers those paths.
 
 Floorplan
 =========
@@ -1308,7 +1379,11 @@ macros, with their pins east, stands on the builder's west edge, two above
 and two below the descriptor pins. The merge, payload, checksum, read-out
 and CRC logic fills the middle. The buffer column of four macros, with their
 pins west, stands east of it, and the MAC output registers sit in a strip on
-the east edge, reached over the buffer column on M6.
+the east edge, whose inputs cross the buffer column on M6. The registers and
+their port drivers are held in a region 4 um wide between the buffer
+column's halo and a lane of 2 um along the core edge. Every other cell is
+kept out of such a region when it is legalized, so the port buffers stand
+in the lane, next to their pins.
 
 Every SRAM is placed R0 or mirrored about the vertical axis so that its pin
 edge faces its logic, on the manufacturing grid and with a halo of 2 um.
@@ -1344,7 +1419,8 @@ stages that take SRAM data register it without logic.
    * - commands
      - pin to flop within 431 ps
    * - MAC outputs
-     - flop to pin within 511 ps at the top, 471 ps at the builder
+     - flop to pin within 511 ps at the top, 411 ps from the builder's mean
+       clock arrival
    * - spine
      - one register stage every 150 um
 

@@ -32,7 +32,7 @@ output_ns = [0.0, 0.600]
 name = ["mac_*"]
 modes = ["func", "shift"]
 input_ns = [0.0, 0.440]
-output_ns = [0.0, 0.440]
+output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
