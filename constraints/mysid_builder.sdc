@@ -91,7 +91,11 @@ set_output_delay {*}$core -min 0 $link_outputs
 set mac_inputs [get_ports mac_ready]
 set mac_outputs [get_ports {mac_valid mac_data* mac_start mac_end mac_empty*}]
 set_input_delay {*}$core -max 440 $mac_inputs
-set_input_delay {*}$core -min 0 $mac_inputs
+# Pad mac_ready's hold inside the builder, on the branches that need it.
+# At FF the builder's registers are clocked up to 60 ps after the top's, so
+# data at the top's reference plus the top's 10 ps of wire come 50 ps before
+# the builder's mean. Padded at the top pin, it delays the clock gate's enable.
+set_input_delay {*}$core -min -50 $mac_inputs
 set_output_delay {*}$core -max 500 $mac_outputs
 set_output_delay {*}$core -min 0 $mac_outputs
 

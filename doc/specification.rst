@@ -1165,12 +1165,16 @@ spine's ends.
 The builder's ``mac_ready`` input gets 440 ps, the 400 ps at the top pin
 plus 40 ps for the port buffer in the east channel and its wire. The builder
 keeps 941 - 440 - 30 = 471 ps for the ``mac_ready`` gate into the output
-pointer. Its MAC outputs get 500 ps, because the top counts their 400 ps
-from the mean of its own registers, and the builder's registers are clocked
-after those. The builder keeps 941 - 500 - 30 = 411 ps from its mean clock
-arrival to the pin. In ``shift`` the partitions' scan ports get 4.5 ns, the
-top's 4 ns plus 500 ps of buffered wire from the south edge. In ``func`` they
-keep the 600 ps link budget.
+pointer. Its minimum input delay is -50 ps, because at FF the builder's
+registers are clocked up to 60 ps after the top's reference register, and
+the builder's own hold repair then pads the branches that need it. Hold buffers at the top's
+pin would delay the gate's enable too. Its MAC outputs get 500 ps, because
+the top counts their 400 ps from the mean of its own registers, and the
+builder's registers are clocked after those. The builder keeps
+941 - 500 - 30 = 411 ps from its mean clock arrival to the pin. In ``shift``
+the partitions' scan ports get 4.5 ns, the top's 4 ns plus 500 ps of
+buffered wire from the south edge. In ``func`` they keep the 600 ps link
+budget.
 
 Interface budgets
 -----------------
@@ -1181,7 +1185,8 @@ partition's, and the partition's port budget. For a partition's output the
 partition's budget must cover the other two and the partition's clock lag
 behind the top's registers, so that the partition's own sign-off guarantees
 the top's path. For a partition's input the lag adds time to setup, so the
-budget needs only the top's wire. The top's figures are at SS on the
+maximum needs only the top's wire, and the minimum must be lowered by the
+lag less the top's shortest wire. The top's figures are at SS on the
 sign-off command's extraction of the release run, read across the levels by
 the project's flat timing.
 
@@ -1203,8 +1208,8 @@ the project's flat timing.
    * - ``mac_ready``
      - 400 ps
      - 24 to 29 ps, one port buffer
-     - builder 440 ps
-     - 400 + 40
+     - builder 440 ps, -50 ps minimum
+     - 400 + 40, and 60 ps of lag at FF less 10 ps of wire
    * - ``cmd_valid``, ``cmd_data``
      - 480 ps
      - 180 to 260 ps to the command skid buffer
@@ -1232,13 +1237,16 @@ the project's flat timing.
      - 480 + 120 ps
 
 The clock lag is the time by which the builder's mean register is clocked
-after the top's reference register. In the release run it was about 42 ps
-at SS, where the top's balance aims at 20 ps, and the budget takes 45 ps.
-A top tree that clocks the builder later than that eats into the builder's
-411 ps, and the top's sign-off then reads the difference on the MAC
-outputs. In ``func`` the scan chains carry nothing, and the top's wire into
-engine 2's chain (143 ps) is 23 ps more than the 600 ps link budget leaves,
-so only the top's own sign-off covers those paths.
+after the top's reference register. For setup it takes both late arrivals,
+and for hold at FF the builder's late arrival against the reference's early
+one. Measured across the levels, it was 37 ps at SS and 57 ps for hold at FF
+in the release run, and 37 ps and 68 ps in the last run of the run record
+MAC output margin. The budgets take 45 ps at SS and 60 ps at FF. A top tree
+that clocks the builder later than that eats into the builder's 411 ps, and
+the top's sign-off then reads the difference on the MAC outputs. In ``func``
+the scan chains carry nothing, and the top's wire into engine 2's chain
+(143 ps) is 23 ps more than the 600 ps link budget leaves, so only the top's
+own sign-off covers those paths.
 
 Floorplan
 =========
