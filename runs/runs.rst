@@ -231,6 +231,24 @@ after detailed routing, and area is the die.
      - not rerouted globally
      - 0
      - 437.9 x 219.0
+   * - mysid_builder
+     - MAC output registers held next to their pins, 500 ps output budget, ``mac_ready`` hold padded inside (run record MAC output margin)
+     - routed, GDS
+     - +35.5
+     - 0
+     - +13.1
+     - 126 edges
+     - 0
+     - 160.8 x 204.1
+   * - mysid_tg
+     - on the builder above (run record MAC output margin)
+     - routed, GDS
+     - +30.9
+     - 0
+     - +12.2
+     - 47 edges
+     - 0
+     - 437.9 x 219.0
 
 Sign-off runs
 -------------
