@@ -13,7 +13,7 @@ B0_SDC_OVERLAY_mysid_engine = eco/constraints/b0.sdc
 B0_SDC_OVERLAY_mysid_builder = eco/constraints/b0.sdc
 B0_SDC_OVERLAY_mysid_tg = eco/constraints/b0.sdc
 
-.PHONY: all ci test model bench early check-floorplan layouts signoff signoff-summary clean
+.PHONY: all ci test model bench early check-floorplan layouts signoff signoff-summary fault-peak-memory clean
 all: ci
 
 include flow/flow.mk
@@ -79,8 +79,8 @@ layouts:
 # run side by side, B0 as soon as the ECO of the partitions is done, while
 # the top's ECO waits for the B0 views. The top's whole runs take most of
 # the memory, so they run alone, each with the own checks of the revision
-# before it. Each step writes its log and exit status to build/signoff/steps,
-# and the summary judges them all.
+# before it. Each step writes its log, exit status, wall time and peak
+# memory to build/signoff/steps, and the summary judges them all.
 SIGNOFF_LEVEL_THREADS ?= 6
 CHECK_JOBS ?= 2
 STEP_DIR = build/signoff/steps
@@ -127,22 +127,48 @@ step-run-mysid_engine_b0 step-run-mysid_builder_b0 step-eco-top: step-eco-partit
 
 SIGNOFF_STEPS = layout-mysid_engine layout-mysid_builder views layout-mysid_tg \
   run-mysid_engine run-mysid_builder eco-partitions run-mysid_engine_b0 run-mysid_builder_b0 eco-top \
-  run-mysid_tg $(A0_CHECK_STEPS) run-mysid_tg_b0 $(B0_CHECK_STEPS) handoff timing-summary
+  run-mysid_tg $(A0_CHECK_STEPS) run-mysid_tg_b0 $(B0_CHECK_STEPS) fault-peak-memory handoff timing-summary
 
-# Run one step into its log with its start time and duration
+# Run one step into its log with its duration and peak memory
 # A step whose prerequisite did not pass is skipped, which counts as failed.
+shell_quote = '$(subst ','\'',$(1))'
 step-%:
 	@mkdir -p $(STEP_DIR)
 	@for need in $(needs_$*); do \
 	  if [ "$$(cat $(STEP_DIR)/$$need.status 2>/dev/null)" != 0 ]; then \
-	    echo "$$need did not pass" > $(STEP_DIR)/$*.log; echo skipped > $(STEP_DIR)/$*.status; echo 0 > $(STEP_DIR)/$*.seconds; \
+	    echo "$$need did not pass" > $(STEP_DIR)/$*.log; echo skipped > $(STEP_DIR)/$*.status; \
+	    echo 0 > $(STEP_DIR)/$*.seconds; echo 0 > $(STEP_DIR)/$*.memory; \
 	    echo "$$(date -u +%T) skip  $*: $$need did not pass"; exit 0; \
 	  fi; \
 	done; \
-	echo "$$(date -u +%T) start $*"; start=$$(date +%s); \
-	{ $(or $(command_$*),$(MAKE) $*); } > $(STEP_DIR)/$*.log 2>&1; status=$$?; \
-	echo $$status > $(STEP_DIR)/$*.status; echo $$(( $$(date +%s) - start )) > $(STEP_DIR)/$*.seconds; \
-	echo "$$(date -u +%T) end   $* after $$(cat $(STEP_DIR)/$*.seconds) s, exit $$status"
+	echo "$$(date -u +%T) start $*"; \
+	$(PYTHON) scripts/peak_memory.py --memory $(STEP_DIR)/$*.memory --seconds $(STEP_DIR)/$*.seconds \
+	  -- sh -c $(call shell_quote,$(or $(command_$*),$(MAKE) $*)) > $(STEP_DIR)/$*.log 2>&1; status=$$?; \
+	echo $$status > $(STEP_DIR)/$*.status; \
+	echo "$$(date -u +%T) end   $* after $$(cat $(STEP_DIR)/$*.seconds) s, $$(cat $(STEP_DIR)/$*.memory) GB, exit $$status"
+
+# Show the memory sampler failing where it cannot read memory
+# A real command must give a peak above zero, and a missing or empty process
+# folder must fail the command however it ends.
+PEAK_MEMORY_CASES = build/signoff/peak_memory_cases
+fault-peak-memory:
+	@rm -rf $(PEAK_MEMORY_CASES) && mkdir -p $(PEAK_MEMORY_CASES)/empty_proc
+	@echo "expecting a pass on a real command"
+	@$(PYTHON) scripts/peak_memory.py --memory $(PEAK_MEMORY_CASES)/real.memory -- sleep 2
+	@awk '{ if ($$1 + 0 > 0) print "PASS  real command peaked at " $$1 " GB"; else { print "FAIL  real command read " $$1; exit 1 } }' \
+	  $(PEAK_MEMORY_CASES)/real.memory
+	@for case in missing_proc:$(PEAK_MEMORY_CASES)/no_proc empty_proc:$(PEAK_MEMORY_CASES)/empty_proc; do \
+	  name=$${case%%:*}; \
+	  echo "expecting a failure: $$name"; \
+	  if $(PYTHON) scripts/peak_memory.py --proc $${case#*:} --memory $(PEAK_MEMORY_CASES)/$$name.memory -- sleep 2 \
+	    > $(PEAK_MEMORY_CASES)/$$name.log 2>&1; then \
+	    echo "FAIL  $$name passed its bad input"; exit 1; \
+	  fi; \
+	  grep -q '^unreadable$$' $(PEAK_MEMORY_CASES)/$$name.memory || { echo "FAIL  $$name wrote a figure"; exit 1; }; \
+	  sed 's/^/  /' $(PEAK_MEMORY_CASES)/$$name.log; \
+	  echo "PASS  $$name failed as expected"; \
+	done
+	@echo "the memory sampler failed on every bad input"
 
 signoff:
 	@rm -rf $(STEP_DIR)
@@ -155,7 +181,7 @@ signoff:
 	@$(MAKE) --no-print-directory step-run-mysid_tg
 	@$(MAKE) --no-print-directory -j $(CHECK_JOBS) step-run-mysid_tg_b0 $(addprefix step-,$(A0_CHECK_STEPS))
 	@$(MAKE) --no-print-directory -j $(CHECK_JOBS) $(addprefix step-,$(B0_CHECK_STEPS))
-	@$(MAKE) --no-print-directory step-handoff
+	@$(MAKE) --no-print-directory step-fault-peak-memory step-handoff
 	@$(MAKE) --no-print-directory step-timing-summary
 	@$(MAKE) --no-print-directory signoff-summary
 
@@ -166,10 +192,11 @@ signoff:
 signoff-summary:
 	@mkdir -p build/signoff
 	@failed=0; open=0; \
-	echo "summary of the sign-off steps, logs in $(STEP_DIR)" > build/signoff/summary.txt; \
+	echo "summary of the sign-off steps with wall time and peak memory, logs in $(STEP_DIR)" > build/signoff/summary.txt; \
 	for step in $(SIGNOFF_STEPS); do \
 	  status=$$(cat $(STEP_DIR)/$$step.status 2>/dev/null || echo "not run"); \
 	  seconds=$$(cat $(STEP_DIR)/$$step.seconds 2>/dev/null || echo 0); \
+	  memory=$$(cat $(STEP_DIR)/$$step.memory 2>/dev/null || echo -); \
 	  result=FAIL; note=""; \
 	  case $$step in \
 	    run-*) verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(STEP_DIR)/$$step.log 2>/dev/null | tail -1); \
@@ -178,7 +205,7 @@ signoff-summary:
 	    *) case "$$status" in 0) result=PASS;; [0-9]*) note="exit $$status";; *) note="$$status $$(head -1 $(STEP_DIR)/$$step.log 2>/dev/null)";; esac;; \
 	  esac; \
 	  [ $$result = FAIL ] && failed=$$((failed + 1)); [ $$result = OPEN ] && open=$$((open + 1)); \
-	  printf '%-4s  %-44s %6s s  %s\n' $$result $$step $$seconds "$$note"; \
+	  printf '%-4s  %-44s %6s s %7s GB  %s\n' $$result $$step $$seconds $$memory "$$note"; \
 	  [ $$result = PASS ] || grep -E '^(FAIL|OPEN|ERROR) ' $(STEP_DIR)/$$step.log 2>/dev/null | tail -3 | sed 's/^/        /'; \
 	done >> build/signoff/summary.txt; \
 	if [ $$failed = 0 ] && [ $$open = 0 ]; then echo "SIGNED OFF: every step passed"; \
