@@ -22,6 +22,7 @@ include tools/sim.mk
 include scripts/checks.mk
 include eco/eco.mk
 include flow/handoff.mk
+include flow/pictures.mk
 
 # Model checking of the credit link and the engine pipeline
 model:

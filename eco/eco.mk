@@ -61,15 +61,6 @@ define eco_partition_rules
 $(1)_B0_ORFS = $$($(1)_ORFS) WORK_HOME=$$(CURDIR)/build/$(1)_b0
 $(call eco_rules,$(1),$$($(1)_B0_ORFS),$$($(1)_REPORT) WORK_HOME=$$(CURDIR)/build/$(1)_b0 PARTITION_SCRIPTS=$$(CURDIR)/eco,eco/constraints_after_tree.tcl,flow/scripts/constraints_after_tree.tcl flow/scripts/report_stage.tcl)
 
-build/$(1)_b0/picture.done: build/$(1)_b0/eco.done
-	cd $$($(1)_B0_RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$$(FLOW_HOME)/platforms/asap7 \
-	  MACRO_NAMES="$$(MACROS_$(1))" PICTURE_DEF=6_final.def PICTURE_PIXELS=800 IMAGE_FILE=$$(CURDIR)/$$($(1)_B0_REPORTS)/6_final_full.png \
-	  openroad -no_init -no_splash -threads 2 -exit $$(CURDIR)/flow/scripts/picture.tcl
-	$$(PYTHON) flow/scripts/shrink_png.py $$($(1)_B0_REPORTS)/6_final_full.png runs/$(1)_b0.png
-	touch $$@
-
-eco-$(1): build/$(1)_b0/picture.done
-
 # Views of the B0 partition, by the A0 views' script and steps
 $(ECO_VIEW_DIR)/$(1).key: FORCE | build/$(1)_b0/eco.done
 	$$(call content_key,$$($(1)_B0_RESULTS)/6_final.odb $$($(1)_B0_RESULTS)/6_final.spef $$($(1)_SDC) $$($(1)_MACRO_LIBS) $(VIEW_SCRIPT) scripts/tighten_liberty.py,$$(MACROS_$(1)) 6_final)
@@ -105,17 +96,6 @@ $(TOP)_B0_ORFS = $($(TOP)_ORFS) $($(TOP)_B0_SETTINGS)
 $(eval $(call eco_rules,$(TOP),$$($(TOP)_B0_ORFS),$$($(TOP)_REPORT) $$($(TOP)_B0_SETTINGS) TOP_SCRIPTS_DIR=$$(CURDIR)/eco/$(TOP),eco/$(TOP)/constraints_after_tree.tcl,flow/$(TOP)/constraints_after_tree.tcl flow/$(TOP)/report_stage.tcl $(ECO_VIEW_FILES) $(ECO_PARTITION_GDS)))
 
 build/$(TOP)_b0/eco.key: $(foreach partition,$(PARTITIONS),$(ECO_VIEW_DIR)/$(partition).done build/$(partition)_b0/eco.done)
-
-build/$(TOP)_b0/picture.done: build/$(TOP)_b0/eco.done
-	cd $($(TOP)_B0_RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  VIEW_DIR=$(abspath $(ECO_VIEW_DIR)) PARTITIONS="$(PARTITIONS)" PICTURE_DEF=6_final.def \
-	  IMAGE_FILE=$(CURDIR)/$($(TOP)_B0_REPORTS)/6_final_full.png \
-	  openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit $(CURDIR)/flow/$(TOP)/picture.tcl
-	$(PYTHON) flow/scripts/shrink_png.py $($(TOP)_B0_REPORTS)/6_final_full.png $($(TOP)_B0_REPORTS)/6_final_half.png
-	$(PYTHON) flow/scripts/shrink_png.py $($(TOP)_B0_REPORTS)/6_final_half.png runs/$(TOP)_b0.png
-	touch $@
-
-eco-$(TOP): build/$(TOP)_b0/picture.done
 
 # Frozen macros and power grid
 # Sign-off's frozen check leaves out the macro places and the special nets,

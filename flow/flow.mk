@@ -108,14 +108,10 @@ build/$(1)/place.done: build/$(1)/place.key
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=3_place_def STAGE=3_place
 	touch $$@
 
-# Timing, congestion and picture after placement
-build/$(1)/report.done: build/$(1)/place.done flow/scripts/report_place.tcl flow/scripts/picture.tcl flow/scripts/shrink_png.py
+# Timing and congestion after placement
+build/$(1)/report.done: build/$(1)/place.done flow/scripts/report_place.tcl
 	@echo "placement reports of $(1)"
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report
-	cd $$($(1)_RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$$(FLOW_HOME)/platforms/asap7 \
-	  MACRO_NAMES="$$(MACROS_$(1))" IMAGE_FILE=$$(CURDIR)/$$($(1)_REPORTS)/3_place_full.png \
-	  openroad -no_init -no_splash -threads 2 -exit $$(CURDIR)/flow/scripts/picture.tcl
-	$$(PYTHON) flow/scripts/shrink_png.py $$($(1)_REPORTS)/3_place_full.png runs/$(1)_place.png
 	touch $$@
 
 # Clock tree, SRAM clocks and repair at both corners
@@ -149,7 +145,7 @@ build/$(1)/route.done: build/$(1)/route.key
 	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
 
-# Final database, DEF, netlist, GDS, extracted timing and picture
+# Final database, DEF, netlist, GDS and extracted timing
 build/$(1)/final.key: build/$(1)/route.done FORCE
 	$$(call content_key,build/$(1)/route.key $$(FINAL_SCRIPTS))
 
@@ -158,10 +154,6 @@ build/$(1)/final.done: build/$(1)/final.key
 	$$($(1)_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$$($(1)_REPORT) RUN_LOG_NAME_STEM=6_report_route REPORT_DB=6_final.odb REPORT_PARASITICS=extraction
 	@sed -n '/^setup, slow corner/,$$$$p' build/$(1)/logs/asap7/$(1)/base/6_report_route.log | grep -vE '^\[|^ *$$$$'
-	cd $$($(1)_RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$$(FLOW_HOME)/platforms/asap7 \
-	  MACRO_NAMES="$$(MACROS_$(1))" PICTURE_DEF=6_final.def PICTURE_PIXELS=800 IMAGE_FILE=$$(CURDIR)/$$($(1)_REPORTS)/6_final_full.png \
-	  openroad -no_init -no_splash -threads 2 -exit $$(CURDIR)/flow/scripts/picture.tcl
-	$$(PYTHON) flow/scripts/shrink_png.py $$($(1)_REPORTS)/6_final_full.png runs/$(1)_route.png
 	touch $$@
 
 clean-$(1):

@@ -70,7 +70,7 @@ TOP_FLOOR_SCRIPTS = $(addprefix flow/$(TOP)/,outline.tcl floorplan.tcl pins.tcl 
 TOP_GLOBAL_PLACE_SCRIPTS = flow/$(TOP)/scan_stitch.tcl
 TOP_PLACE_SCRIPTS = flow/scripts/repair_place.tcl flow/scripts/repair_legal.tcl
 TOP_CTS_SCRIPTS = $(addprefix flow/$(TOP)/,route.mk cts_prepare.tcl cts_balance.tcl constraints_after_tree.tcl grt_prepare.tcl grt_repair.tcl)
-TOP_FINAL_SCRIPTS = flow/$(TOP)/report_stage.tcl flow/$(TOP)/picture.tcl
+TOP_FINAL_SCRIPTS = flow/$(TOP)/report_stage.tcl
 
 .PHONY: synth-$(TOP) floorplan-$(TOP) globalplace-$(TOP) place-$(TOP) report-$(TOP) clean-$(TOP)
 .PHONY: cts-$(TOP) grt-$(TOP) route-$(TOP) final-$(TOP)
@@ -123,16 +123,10 @@ build/$(TOP)/place.done: build/$(TOP)/place.key
 	$($(TOP)_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
-# Timing and congestion after placement, and the picture
-# The picture is drawn at 0.1 um a pixel, so that cells show, and halved twice.
-build/$(TOP)/report.done: build/$(TOP)/place.done flow/$(TOP)/report_place.tcl flow/$(TOP)/picture.tcl flow/scripts/shrink_png.py
+# Timing and congestion after placement
+build/$(TOP)/report.done: build/$(TOP)/place.done flow/$(TOP)/report_place.tcl
 	@echo "placement reports of $(TOP)"
 	$($(TOP)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/report_place.tcl RUN_LOG_NAME_STEM=3_report
-	cd $($(TOP)_RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  VIEW_DIR=$(abspath $(VIEW_DIR)) PARTITIONS="$(PARTITIONS)" IMAGE_FILE=$(CURDIR)/$($(TOP)_REPORTS)/3_place_full.png \
-	  openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit $(CURDIR)/flow/$(TOP)/picture.tcl
-	$(PYTHON) flow/scripts/shrink_png.py $($(TOP)_REPORTS)/3_place_full.png $($(TOP)_REPORTS)/3_place_half.png
-	$(PYTHON) flow/scripts/shrink_png.py $($(TOP)_REPORTS)/3_place_half.png runs/$(TOP)_place.png
 	touch $@
 
 # Clock tree, partition trunk and repair at both corners
@@ -168,7 +162,7 @@ build/$(TOP)/route.done: build/$(TOP)/route.key
 	$($(TOP)_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Final database, DEF, netlist, GDS with the partitions, extracted timing and picture
+# Final database, DEF, netlist, GDS with the partitions and extracted timing
 build/$(TOP)/final.key: build/$(TOP)/route.done $(foreach partition,$(PARTITIONS),$($(partition)_RESULTS)/6_final.gds) FORCE
 	$(call content_key,build/$(TOP)/route.key $(TOP_FINAL_SCRIPTS) $(foreach partition,$(PARTITIONS),$($(partition)_RESULTS)/6_final.gds))
 
@@ -177,12 +171,6 @@ build/$(TOP)/final.done: build/$(TOP)/final.key
 	$($(TOP)_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$($(TOP)_REPORT) RUN_LOG_NAME_STEM=6_report_route REPORT_DB=6_final.odb REPORT_PARASITICS=extraction
 	@sed -n '/^setup, slow corner/,$$p' build/$(TOP)/logs/asap7/$(TOP)/base/6_report_route.log | grep -vE '^\[|^ *$$'
-	cd $($(TOP)_RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  VIEW_DIR=$(abspath $(VIEW_DIR)) PARTITIONS="$(PARTITIONS)" PICTURE_DEF=6_final.def \
-	  IMAGE_FILE=$(CURDIR)/$($(TOP)_REPORTS)/6_final_full.png \
-	  openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit $(CURDIR)/flow/$(TOP)/picture.tcl
-	$(PYTHON) flow/scripts/shrink_png.py $($(TOP)_REPORTS)/6_final_full.png $($(TOP)_REPORTS)/6_final_half.png
-	$(PYTHON) flow/scripts/shrink_png.py $($(TOP)_REPORTS)/6_final_half.png runs/$(TOP)_route.png
 	touch $@
 
 clean-$(TOP):

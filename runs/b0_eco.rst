@@ -21,8 +21,9 @@ How you run it
 the top's ECO against those views, merging the partitions' B0 GDS. Each
 level can be run alone (``make eco-mysid_engine``, ``eco-mysid_builder``,
 ``views-b0``, ``eco-mysid_tg``), and ``make eco-counts`` prints what each
-ECO changed. The results lie in ``build/NAME_b0`` under the A0 file names,
-and the pictures in ``runs/NAME_b0.png``. A stage is redone only when the
+ECO changed. The results lie in ``build/NAME_b0`` under the A0 file names.
+``make pictures`` draws each routed B0 level into ``runs/NAME_b0.png`` and
+its placement into ``runs/NAME_b0_place.png``. A stage is redone only when the
 content of the A0 database, its parasitics, the constraints or the ECO
 scripts change.
 

@@ -15,7 +15,15 @@ read_def [expr { [info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "3_pla
 # Cells narrower than a pixel are not drawn, so the picture is drawn large
 # and shrunk afterwards. The partitions are drawn as their outlines and pins,
 # so the top's own cells in the spine and the channels stand out.
-save_image -resolution 0.1 \
-  -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)
+set options [list -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+
+# Leave out the wires and fillers to show a routed layout's placement
+if { [info exists ::env(PICTURE_PLACEMENT)] } {
+  foreach kind { Signal Clock Reset {Tie off} Scan Analog } {
+    lappend options -display_option [list "Nets/$kind" false]
+  }
+  lappend options -display_option [list "Instances/Physical/Fill cell" false]
+}
+save_image -resolution 0.1 {*}$options $::env(IMAGE_FILE)
 puts "wrote $::env(IMAGE_FILE)"

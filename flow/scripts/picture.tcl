@@ -24,6 +24,14 @@ set pixels [expr { [info exists ::env(PICTURE_PIXELS)] ? $::env(PICTURE_PIXELS) 
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set longer [expr { max([$die dx], [$die dy]) / double([$block getDbUnitsPerMicron]) }]
-save_image -resolution [expr { $longer / $pixels }] \
-  -display_option {Layers/M1 false} -display_option {Layers/M2 false} $::env(IMAGE_FILE)
+set options [list -display_option {Layers/M1 false} -display_option {Layers/M2 false}]
+
+# Leave out the wires and fillers to show a routed layout's placement
+if { [info exists ::env(PICTURE_PLACEMENT)] } {
+  foreach kind { Signal Clock Power Ground Reset {Tie off} Scan Analog } {
+    lappend options -display_option [list "Nets/$kind" false]
+  }
+  lappend options -display_option [list "Instances/Physical/Fill cell" false]
+}
+save_image -resolution [expr { $longer / $pixels }] {*}$options $::env(IMAGE_FILE)
 puts "wrote $::env(IMAGE_FILE)"

@@ -57,7 +57,7 @@ def read_png(path):
     return image.reshape(height, width, channels)[:, :, :3]
 
 
-def write_png(path, image):
+def write_png(path, image, software="flow/scripts/picture.tcl, halved by flow/scripts/shrink_png.py"):
     height, width, _ = image.shape
     rows = numpy.zeros((height, width * 3 + 1), dtype=numpy.uint8)
     rows[:, 1:] = image.reshape(height, width * 3)
@@ -69,16 +69,21 @@ def write_png(path, image):
     with open(path, "wb") as file:
         file.write(b"\x89PNG\r\n\x1a\n")
         file.write(chunk(b"IHDR", header))
-        file.write(chunk(b"tEXt", b"Software\0flow/scripts/picture.tcl, halved by flow/scripts/shrink_png.py"))
+        file.write(chunk(b"tEXt", b"Software\0" + software.encode()))
         file.write(chunk(b"IDAT", zlib.compress(rows.tobytes(), 9)))
         file.write(chunk(b"IEND", b""))
 
 
+def halve(picture):
+    height, width = (picture.shape[0] // 2) * 2, (picture.shape[1] // 2) * 2
+    picture = picture[:height, :width]
+    small = picture.reshape(height // 2, 2, width // 2, 2, 3).mean(axis=(1, 3))
+    return numpy.round(small).astype(numpy.uint8)
+
+
 # Average each 2 x 2 block of pixels
-source, target = sys.argv[1:3]
-picture = read_png(source)
-height, width = (picture.shape[0] // 2) * 2, (picture.shape[1] // 2) * 2
-picture = picture[:height, :width]
-small = picture.reshape(height // 2, 2, width // 2, 2, 3).mean(axis=(1, 3))
-write_png(target, numpy.round(small).astype(numpy.uint8))
-print(f"wrote {target}, {width // 2} x {height // 2} pixels")
+if __name__ == "__main__":
+    source, target = sys.argv[1:3]
+    small = halve(read_png(source))
+    write_png(target, small)
+    print(f"wrote {target}, {small.shape[1]} x {small.shape[0]} pixels")

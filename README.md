@@ -157,6 +157,7 @@ is the project's sign-off.
 | `make model` | both Murphi models, with each fix switched off once (about 5 minutes) |
 | `make final-mysid_engine`, `final-mysid_builder`, `views`, `final-mysid_tg` | one level to its routed database and GDS |
 | `make eco`, `make views-b0` | the B0 ECO of every level, and the B0 views of the partitions |
+| `make pictures` | the placed and routed picture of every level and revision, and the top's clock tree, in `runs/` (`NAME_place.png`, `NAME_route.png`, `NAME_b0_place.png`, `NAME_b0.png`, `mysid_tg_clock.png`), drawn from the layouts in `build/` |
 | `make handoff`, `make timing-summary` | the hand-off views of both revisions in `build/handoff/`, and `runs/timing_summary.rst` |
 | `make own-checks`, `make scan-checks`, `make check-faults` | the project's own checks on the routed levels (`REVISION=b0` for B0) |
 
