@@ -76,28 +76,55 @@ layouts:
 	$(MAKE) final-mysid_tg
 
 # Every level of both revisions from a clean checkout
-# A0 is laid out first. The partitions' whole runs of both revisions then
-# run side by side, B0 as soon as the ECO of the partitions is done, while
-# the top's ECO waits for the B0 views. The top's whole runs take most of
-# the memory, so they run alone, each with the own checks of the revision
-# before it. Each step writes its log, exit status, wall time and peak
-# memory to build/signoff/steps, and the summary judges them all.
-SIGNOFF_LEVEL_THREADS ?= 6
-CHECK_JOBS ?= 2
-STEP_DIR = build/signoff/steps
+# The steps run side by side in four lanes of pinned threads, 15 in all. A
+# lane runs its steps one after the other, and a step also waits for the
+# steps whose files it reads, so that no two makes share a build folder.
+#   builder lane (6): builder layout, builder run, top A0 run, then the
+#     top's A0 checks in three chains
+#   layout lane (4): engine layout, views, top layout, both ECOs, engine B0
+#     run, then with the engine lane's threads the builder B0 run and the
+#     top's B0 run, then the top's B0 checks in three chains
+#   engine lane (4): engine run
+#   check lane (1): simulations, bad inputs, pictures, hand-off views and
+#     the partitions' own checks
+# The timing summary waits for every other step. The README's section on
+# the sign-off schedule gives the measured figures behind these counts.
+STEP_DIR ?= build/signoff/steps
+SIGNOFF_JOBS ?= 16
+TOP_CHECK_LANES ?= 3
+
+# Dry run of the schedule
+# With STEP_STUB set to a folder of NAME.seconds files, each step sleeps for
+# its time divided by STEP_STUB_SCALE instead of running its command.
+STEP_STUB ?=
+STEP_STUB_SCALE ?= 60
+
+# Threads of each whole run
+WHOLE_RUN_THREADS_mysid_engine ?= 4
+WHOLE_RUN_THREADS_mysid_engine_b0 ?= 4
+WHOLE_RUN_THREADS_mysid_builder ?= 6
+WHOLE_RUN_THREADS_mysid_builder_b0 ?= 8
+WHOLE_RUN_THREADS_mysid_tg ?= 6
+WHOLE_RUN_THREADS_mysid_tg_b0 ?= 8
 
 # Each whole run writes build/signoff/NAME, where the top's run finds the
 # partitions' reports of the same GDS for its levels check.
-whole_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_LEVEL_THREADS)
-command_layout-mysid_engine = $(MAKE) final-mysid_engine
-command_layout-mysid_builder = $(MAKE) final-mysid_builder
-command_views = $(MAKE) views
-command_layout-mysid_tg = $(MAKE) final-mysid_tg
-command_eco-partitions = $(MAKE) $(foreach partition,$(PARTITIONS),eco-$(partition))
-command_eco-top = $(MAKE) views-b0 eco-$(TOP)
+whole_run = $(SIGNOFF) run signoff/$(1).toml -j $(WHOLE_RUN_THREADS_$(1))
+command_layout-mysid_engine = $(MAKE) -j1 final-mysid_engine
+command_layout-mysid_builder = $(MAKE) -j1 final-mysid_builder
+command_views = $(MAKE) -j2 views
+command_layout-mysid_tg = $(MAKE) -j1 final-mysid_tg
+command_eco-partitions = $(MAKE) -j1 $(foreach partition,$(PARTITIONS),eco-$(partition))
+command_eco-top = $(MAKE) -j1 views-b0 eco-$(TOP)
+command_pictures = $(MAKE) -j1 pictures PICTURE_JOBS=1
+command_handoff = $(MAKE) -j1 handoff HANDOFF_THREADS=1
 $(foreach level,$(LEVELS),$(eval command_run-$(level) = $(call whole_run,$(level))))
 $(foreach level,$(LEVELS),$(eval command_run-$(level)_b0 = $(call whole_run,$(level)_b0)))
-$(foreach level,$(DFT_LEVELS),$(foreach check,scan reset,$(eval command_$(check)-$(level)_b0 = $(MAKE) $(check)-$(level) REVISION=b0)))
+$(foreach level,$(DFT_LEVELS),$(foreach check,scan reset,$(eval command_$(check)-$(level) = $(MAKE) -j1 $(check)-$(level) SIM_THREADS=1)))
+$(foreach level,$(DFT_LEVELS),$(foreach check,scan reset,$(eval command_$(check)-$(level)_b0 = $(MAKE) -j1 $(check)-$(level) REVISION=b0 SIM_THREADS=1)))
+command_dft-cells = $(MAKE) -j1 build/dft/cells/asap7.v REVISION=a0
+command_dft-cells_b0 = $(MAKE) -j1 build/dft_b0/cells/asap7.v REVISION=b0
+step_command = $(if $(STEP_STUB),sleep $$(( $$(cat $(STEP_STUB)/$*.seconds) / $(STEP_STUB_SCALE) )),$(or $(command_$*),$(MAKE) -j1 $*))
 
 # Steps that must pass before a step can run
 needs_views = layout-mysid_engine layout-mysid_builder
@@ -107,28 +134,55 @@ needs_eco-partitions = layout-mysid_tg
 needs_eco-top = eco-partitions
 $(foreach level,$(PARTITIONS),$(eval needs_run-$(level)_b0 = eco-partitions))
 needs_run-mysid_tg_b0 = eco-top
+needs_pictures = eco-top
 needs_handoff = eco-top
 needs_timing-summary = eco-top
 
 # Own checks and simulations of each revision
+# The own checks of a level read the extraction of its whole run.
 A0_SIM_STEPS = $(foreach level,$(DFT_LEVELS),scan-$(level) reset-$(level)) scan-fault reset-fault
 B0_SIM_STEPS = $(foreach level,$(DFT_LEVELS),scan-$(level)_b0 reset-$(level)_b0)
+level_steps = $(foreach step,$(1),$(if $(filter $(2),$(subst -, ,$(step))),$(step)))
+A0_TOP_CHECKS = $(call level_steps,$(call own_check_targets,a0),$(TOP))
+B0_TOP_CHECKS = $(call level_steps,$(call own_check_targets,b0),$(TOP)_b0)
+A0_PARTITION_CHECKS = $(filter-out $(A0_TOP_CHECKS),$(call own_check_targets,a0))
+B0_PARTITION_CHECKS = $(filter-out $(B0_TOP_CHECKS),$(call own_check_targets,b0))
 A0_CHECK_STEPS = $(call own_check_targets,a0) check-faults fault-frozen fault-timing-summary dft-cells $(A0_SIM_STEPS)
 B0_CHECK_STEPS = $(call own_check_targets,b0) check-frozen-b0 dft-cells_b0 $(B0_SIM_STEPS)
 $(foreach step,$(A0_CHECK_STEPS),$(eval needs_$(step) = layout-mysid_tg))
 $(foreach step,$(B0_CHECK_STEPS),$(eval needs_$(step) = eco-top))
 
-# Order the steps that share files
-command_dft-cells = $(MAKE) build/dft/cells/asap7.v REVISION=a0
-command_dft-cells_b0 = $(MAKE) build/dft_b0/cells/asap7.v REVISION=b0
-$(addprefix step-,$(A0_SIM_STEPS)): step-dft-cells
-$(addprefix step-,$(B0_SIM_STEPS)): step-dft-cells_b0
-step-scan-fault step-reset-fault: step-scan-mysid_engine
-step-run-mysid_engine_b0 step-run-mysid_builder_b0 step-eco-top: step-eco-partitions
+# Lanes
+# Each step of a list waits for the step $(2) places before it, which
+# makes $(2) chains.
+pair_steps = $(if $(and $(firstword $(1)),$(firstword $(2))),$(eval step-$(firstword $(2)): step-$(firstword $(1)))$(call pair_steps,$(wordlist 2,$(words $(1)),$(1)),$(wordlist 2,$(words $(2)),$(2))))
+stagger = $(call pair_steps,$(1),$(wordlist $(words $(wordlist 1,$(2),$(1)) next),$(words $(1)),$(1)))
+BUILDER_LANE = layout-mysid_builder run-mysid_builder run-mysid_tg
+LAYOUT_LANE = layout-mysid_engine views layout-mysid_tg eco-partitions eco-top run-mysid_engine_b0 \
+  run-mysid_builder_b0 run-mysid_tg_b0
+ENGINE_LANE = run-mysid_engine
+CHECK_LANE = fault-peak-memory dft-cells $(A0_SIM_STEPS) check-faults fault-frozen fault-timing-summary \
+  pictures handoff check-frozen-b0 dft-cells_b0 $(B0_SIM_STEPS) $(A0_PARTITION_CHECKS) $(B0_PARTITION_CHECKS)
+$(foreach lane,BUILDER LAYOUT ENGINE CHECK,$(call stagger,$($(lane)_LANE),1))
+$(call stagger,$(A0_TOP_CHECKS),$(TOP_CHECK_LANES))
+$(call stagger,$(B0_TOP_CHECKS),$(TOP_CHECK_LANES))
+
+# Steps that wait for another lane
+step-views: step-layout-mysid_builder
+step-run-mysid_engine: step-layout-mysid_engine
+step-run-mysid_tg: step-run-mysid_engine step-layout-mysid_tg
+step-run-mysid_builder_b0: step-run-mysid_engine
+step-dft-cells: step-layout-mysid_tg
+step-pictures: step-eco-top
+$(addprefix step-,$(A0_TOP_CHECKS)): step-run-mysid_tg
+$(addprefix step-,$(B0_TOP_CHECKS)): step-run-mysid_tg_b0
+$(addprefix step-,$(A0_PARTITION_CHECKS)): $(foreach partition,$(PARTITIONS),step-run-$(partition))
+$(addprefix step-,$(B0_PARTITION_CHECKS)): $(foreach partition,$(PARTITIONS),step-run-$(partition)_b0)
 
 SIGNOFF_STEPS = layout-mysid_engine layout-mysid_builder views layout-mysid_tg \
   run-mysid_engine run-mysid_builder eco-partitions run-mysid_engine_b0 run-mysid_builder_b0 eco-top \
-  run-mysid_tg $(A0_CHECK_STEPS) run-mysid_tg_b0 $(B0_CHECK_STEPS) fault-peak-memory handoff timing-summary
+  run-mysid_tg $(A0_CHECK_STEPS) run-mysid_tg_b0 $(B0_CHECK_STEPS) fault-peak-memory pictures handoff timing-summary
+step-timing-summary: $(addprefix step-,$(filter-out timing-summary,$(SIGNOFF_STEPS)))
 
 # Run one step into its log with its duration and peak memory
 # A step whose prerequisite did not pass is skipped, which counts as failed.
@@ -138,13 +192,13 @@ step-%:
 	@for need in $(needs_$*); do \
 	  if [ "$$(cat $(STEP_DIR)/$$need.status 2>/dev/null)" != 0 ]; then \
 	    echo "$$need did not pass" > $(STEP_DIR)/$*.log; echo skipped > $(STEP_DIR)/$*.status; \
-	    echo 0 > $(STEP_DIR)/$*.seconds; echo 0 > $(STEP_DIR)/$*.memory; \
+	    echo 0 > $(STEP_DIR)/$*.seconds; echo - > $(STEP_DIR)/$*.memory; \
 	    echo "$$(date -u +%T) skip  $*: $$need did not pass"; exit 0; \
 	  fi; \
 	done; \
 	echo "$$(date -u +%T) start $*"; \
 	$(PYTHON) scripts/peak_memory.py --memory $(STEP_DIR)/$*.memory --seconds $(STEP_DIR)/$*.seconds \
-	  -- sh -c $(call shell_quote,$(or $(command_$*),$(MAKE) $*)) > $(STEP_DIR)/$*.log 2>&1; status=$$?; \
+	  -- sh -c $(call shell_quote,$(step_command)) > $(STEP_DIR)/$*.log 2>&1; status=$$?; \
 	echo $$status > $(STEP_DIR)/$*.status; \
 	echo "$$(date -u +%T) end   $* after $$(cat $(STEP_DIR)/$*.seconds) s, $$(cat $(STEP_DIR)/$*.memory) GB, exit $$status"
 
@@ -173,17 +227,8 @@ fault-peak-memory:
 
 signoff:
 	@rm -rf $(STEP_DIR)
-	@echo "$$(date -u '+%F %T') sign-off of every level, A0 then B0"
-	@$(MAKE) --no-print-directory -j2 step-layout-mysid_engine step-layout-mysid_builder
-	@$(MAKE) --no-print-directory step-views
-	@$(MAKE) --no-print-directory step-layout-mysid_tg
-	@$(MAKE) --no-print-directory -j5 step-run-mysid_engine step-run-mysid_builder \
-	  step-run-mysid_engine_b0 step-run-mysid_builder_b0 step-eco-top
-	@$(MAKE) --no-print-directory step-run-mysid_tg
-	@$(MAKE) --no-print-directory -j $(CHECK_JOBS) step-run-mysid_tg_b0 $(addprefix step-,$(A0_CHECK_STEPS))
-	@$(MAKE) --no-print-directory -j $(CHECK_JOBS) $(addprefix step-,$(B0_CHECK_STEPS))
-	@$(MAKE) --no-print-directory step-fault-peak-memory step-handoff
-	@$(MAKE) --no-print-directory step-timing-summary
+	@echo "$$(date -u '+%F %T') sign-off of every level, A0 and B0 side by side"
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) step-timing-summary
 	@$(MAKE) --no-print-directory signoff-summary
 
 # Summary of every step
@@ -201,7 +246,7 @@ signoff-summary:
 	  result=FAIL; note=""; \
 	  case $$step in \
 	    run-*) verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(STEP_DIR)/$$step.log 2>/dev/null | tail -1); \
-	      note="$${verdict:-no verdict}"; \
+	      note="$${verdict:-no verdict}"; [ "$$status" = skipped ] && note="skipped, $$(head -1 $(STEP_DIR)/$$step.log)"; \
 	      case "$$verdict" in "SIGNOFF PASS") result=PASS;; "SIGNOFF OPEN") result=OPEN; note="$$note, failed only on rows of signoff/pending";; esac;; \
 	    *) case "$$status" in 0) result=PASS;; [0-9]*) note="exit $$status";; *) note="$$status $$(head -1 $(STEP_DIR)/$$step.log 2>/dev/null)";; esac;; \
 	  esac; \

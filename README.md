@@ -153,7 +153,7 @@ is the project's sign-off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command of CI: source checks of every level (lock, design, bench, mutants, coverage), the CI flow with its equivalence proof, the floorplan and scan check, and the early sign-off runs |
-| `make signoff` | every level of both revisions from a clean checkout: A0 layouts, the ECO, the whole sign-off run of each level and revision, the own checks and the scan and reset simulations, the hand-off views and the timing summary, with a summary of every step in `build/signoff/summary.txt` |
+| `make signoff` | every level of both revisions from a clean checkout: A0 layouts, the ECO, the whole sign-off run of each level and revision, the own checks and the scan and reset simulations, the pictures, the hand-off views and the timing summary, with a summary of every step in `build/signoff/summary.txt` (see Sign-off schedule) |
 | `make model` | both Murphi models, with each fix switched off once (about 5 minutes) |
 | `make final-mysid_engine`, `final-mysid_builder`, `views`, `final-mysid_tg` | one level to its routed database and GDS |
 | `make eco`, `make views-b0` | the B0 ECO of every level, and the B0 views of the partitions |
@@ -178,3 +178,85 @@ inputs changes.
 | `tests/` | scan and reset benches, and the generators of the checks' bad inputs |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the run table, run records, layout pictures and sign-off excerpts |
+
+## Sign-off schedule
+
+`make signoff` runs every step in one make, in four lanes of pinned threads
+that add up to the machine's 15 cores. A lane runs its steps one after the
+other, and a step also waits for the steps whose files it reads. The
+layout steps all run in one lane, because every make that reaches a
+layout recomputes the content keys of the partitions, and two such makes
+at once race on the key files. `FLOW_THREADS` keeps its default of 4,
+since the top floorplan's key includes it.
+
+| lane | threads | steps |
+|---|---|---|
+| builder | 6 | builder layout, builder A0 run (`-j 6`), top A0 run (`-j 6`), the top's A0 own checks in three chains |
+| layout | 4 | engine layout, views, top layout, partition ECO, top ECO, engine B0 run (`-j 4`), then with the engine lane's threads the builder B0 run (`-j 8`) and the top B0 run (`-j 8`), the top's B0 own checks in three chains |
+| engine | 4 | engine A0 run (`-j 4`) |
+| check | 1 | simulations, the bad-input cases, pictures, hand-off views, the partitions' own checks of both revisions |
+
+The top's whole run of a revision starts only when both partitions' runs of
+that revision are done, because its levels check reads their reports. The
+own checks of a level read the extraction of its whole run, so they follow
+it. A step whose prerequisite did not pass is skipped and counts as failed.
+The timing summary runs last.
+
+Each step writes its log, exit status, wall time and peak memory into
+`build/signoff/steps` (`NAME.log`, `.status`, `.seconds`, `.memory`), and
+the summary shows the seconds and the peak in GB beside each verdict. The
+peak is the largest sum of resident memory over the step's whole process
+tree, sampled every second by `scripts/peak_memory.py`. Pages shared
+between processes count once for each, so the figure is an upper bound. A
+step fails if its memory cannot be read (`make fault-peak-memory`).
+
+### Plan
+
+The plan rests on whole runs of the sign-off command at `-j 6` on the
+release run's layouts (commit `31bcda7`), each in its own output folder
+while other work loaded the machine, and on the release run's step times
+on this 15-core machine. The runs are bound by the processor: the engine's
+run kept 5.9 of its 6 threads busy, and the top's 5.0. The top's run is
+mostly DRC, which the sign-off command splits into 194 windows of one
+thread each. That run was stopped after 4311 s, with every other check
+done and 105 of the windows finished, at 9.3 GB with about 0.45 GB a
+window, so its peak stands but its time comes from the release run. The
+builder's run was stopped after 1238 s, with 40 of its 72 windows and
+every check but DRC and mutants done. In the release run the partitions'
+runs shared the machine four at a time and took up to twice as long as
+alone. Each expected time is a measured one scaled by 6 over the new
+thread count. Figures marked as estimates were not measured.
+
+| step | threads | peak memory | measured | expected |
+|---|---|---|---|---|
+| engine A0 whole run | 4 | 6.1 GB | 630 s at `-j 6` | 945 s |
+| builder A0 whole run | 6 | 15.2 GB | about 2200 s at `-j 6`, from its DRC progress when stopped | 2200 s |
+| engine B0 whole run | 4 | about 6 GB (estimate, as A0) | | 945 s (estimate, as A0) |
+| builder B0 whole run | 8 | about 20 GB (estimate, 8/6 of A0's peak) | | 1650 s (estimate, as A0) |
+| top A0 whole run | 6 | 14.3 GB | 4236 s at `-j 6` in the release run | 4236 s |
+| top B0 whole run | 8 | about 19 GB (estimate, 8/6 of A0's peak) | 3858 s at `-j 6` in the release run | 2894 s |
+| top layout without its pictures | 4 | not measured | 348 s in the release run, of which about 100 s the picture | 248 s |
+| top ECO with the B0 views, without its picture | 4 | not measured | 559 s in the release run, of which about 238 s the picture | 321 s |
+| pictures | 1 | not measured | 565 s of processor time on the release run's layouts | about 600 s |
+
+The longest path runs through the builder lane: builder layout (264 s),
+builder A0 run (about 2200 s), top A0 run (4236 s) and the longest chain of
+the top's A0 checks (about 820 s), which ends about 7520 s (2 h 05 min)
+after the start. On the layout lane the top's B0 run starts at about
+3570 s and ends with its checks at about 7410 s. The engine lane's threads
+stand idle from about 1040 s to 1920 s, while the builder B0 run waits for
+the engine B0 run. On the slower machine, where the release run of 1.0
+took 4 h 57 min against 3 h 17 min here and the top's whole runs 95 min
+against 71 min, this scales to between 2 h 50 min and 3 h 10 min.
+
+Memory is highest while two large runs overlap: the builder's A0 and B0
+runs (15.2 GB and about 20 GB) from about 1920 s, the top's A0 run and the
+builder's B0 run, and then both top runs (14.3 GB and about 19 GB) from
+about 3570 s to 6460 s. Each sum stays under 36 GB, beside the check lane,
+against the machine's 47 GB. The own checks' memory was not measured, and
+the top's checks run in three chains rather than seven for that reason.
+
+You can try the schedule without running the tools: `make signoff
+STEP_STUB=DIR STEP_STUB_SCALE=60` replaces each step's command by a sleep
+for the seconds in `DIR/NAME.seconds`, divided by the scale. The runs then
+show no verdict and fail, as they must.
