@@ -1642,41 +1642,45 @@ register pins (run record Top register tree). The release run gives:
      - top
      - limit or share
    * - clock latency of the top's own registers at SS, sign-off
-     - 428.0 ps
+     - 461.8 ps
      - 595 ps
    * - skew among the top's own registers at SS, sign-off
-     - 34.9 ps
-     - 26 ps
-   * - port skew at SS, sign-off
-     - 10.3 ps
+     - 19.8 ps
      -
+   * - port skew at SS, sign-off
+     - 9.2 ps
+     -
+   * - top's own flop spread at SS, FF
+     - 19.8, 16.0 ps
+     - 26 ps
    * - partitions' mean insertion apart at SS, FF
-     - 13.3, 8.6 ps
+     - 5.4, 12.0 ps
      - 16 ps
    * - latest insertion at SS, FF
-     - 515.8, 302.2 ps
+     - 543.9, 321.1 ps
      - 595 ps
    * - skew across the levels at SS, FF
-     - 63.9, 37.8 ps
+     - 54.3, 48.7 ps
      - 100 ps
+   * - worst clock net at SS
+     - 51.8 ps (top), 58.1 ps (flat)
+     - 60 ps
 
-The last three rows are the own check's on the sign-off command's
-extraction. The top's own registers miss their share at both corners
-(30.4 ps at FF). The late ones hang under ``clkbuf_leaf_6_clk`` and
-``clkbuf_leaf_9_clk`` in the middle of the spine's west half, whose stages
-take 51 and 43 ps at SS against about 33 ps elsewhere, and the net into
-``clkbuf_leaf_6_clk`` reaches 82.5 ps at SS and 79.4 ps at TT, over the
-60 ps limit on clock nets. Both misses stand in the pending list.
+The last five rows are the own checks' on the sign-off command's
+extraction. The register tree of release 1.0 missed the top's share
+(34.9 ps at SS) and the 60 ps limit (82.5 ps on one inner net), because
+the tree builder placed one of its buffers in the middle channel and drove
+two loads 112 um apart from it. Both are met since its wires and leaf
+clusters are bounded (run record Top register tree).
 
 The own check ``make check-clock-nets`` traces each clock from its port
 through every buffer, inverter and clock gate to the register and SRAM
 clock pins, flat through the partitions, and judges every net of that
 network at SS. It runs at the slow corner only, because every clock net is
-faster at FF (worst of A0: engine 36.4 ps, builder 48.9 ps). On the
-release run's layouts that net (``clknet_5_3__f_clk``) is the only one of
-the 2,214 nets of the flat top's clock network over 60 ps, in both
-revisions. The partitions' worst nets are 55.7 ps in the engine and 59.0 ps
-(A0) and 59.7 ps (B0) in the builder.
+faster at FF (worst of release 1.0: engine 36.4 ps, builder 48.9 ps). In
+the release run of 1.1 no net of any level is over 60 ps in either
+revision. The worst are 51.8 ps at the top, 55.7 ps in the engine
+and 58.1 ps in the builder.
 
 Power grid
 ==========
@@ -1764,37 +1768,36 @@ gives:
      - top
    * - A0 data nets between 90 and 120 ps at SS
      - none (worst 81.6 ps)
-     - 16 (worst 112.3 ps)
-     - none (worst 85.4 ps)
+     - 2 (worst 93.2 ps)
+     - none (worst 75.5 ps)
    * - A0 hold endpoints under 5 ps at FF
      - none
      - none
      - none
    * - cells added, resized, moved by the ECO
      - 1, 0, 0
-     - 45, 46, 2
-     - 1, 0, 0
+     - 19, 9, 0
+     - 0, 0, 0
    * - share of the A0 instances
-     - 0.006% of 17,571
-     - 0.15% of 60,189
-     - 0.004% of 23,073
+     - 0.006%
+     - 0.05%
+     - 0%
    * - B0 worst data transition at SS
      - 81.6 ps
-     - 89.3 ps
-     - 79.0 ps
+     - 83.7 ps
+     - 75.5 ps
    * - B0 setup at SS, hold at FF
      - +41.3, +6.2 ps
-     - +18.6, +6.8 ps
-     - +6.2, +6.2 ps
+     - +35.0, +8.1 ps
+     - +50.9, +6.4 ps
 
 The engine's one added buffer mends the one endpoint under the ECO's 6 ps
-hold margin, and the builder's buffers and resized cells bring its 16 slow
-nets and the nets within 5% of the limit under 90 ps. The figures are the
-sign-off command's in the whole B0 runs (run record B0 ECO), except the
-top's worst data transition, which is the own check's on the release run's
-B0 layout with its clock network left out (``make check-b0-counts
-REVISION=b0``). The 82.5 ps that the run record gives is the clock net
-``clknet_5_3__f_clk``.
+hold margin, and the builder's buffers and resized cells bring its slow
+nets and the nets within 5% of the limit under 90 ps. The top needs no
+change. The figures are from the release run of 1.1: the slacks are the
+sign-off command's in the whole B0 runs, and the transitions the own
+check's with the clock network left out (``make check-b0-counts``, run
+record B0 ECO).
 
 Model checking
 ==============

@@ -284,3 +284,49 @@ with ``--record`` in the same checkout and passed, and so was the top's.
 The macro places and the power grid are unchanged at every level
 (``make check-frozen-b0``).
 
+
+Release 1.1
+-----------
+
+The release run of 1.1 (commit ``8c80158``) built the ECO on the new A0
+databases, with the builder's MAC strip and the top's bounded register
+tree, and the same ``[frozen]`` tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - engine
+     - builder
+     - top
+   * - hold endpoints under the ECO's 6 ps margin
+     - 1
+     - 0
+     - 0
+   * - cells added, removed, resized, moved
+     - 1, 0, 0, 0
+     - 19, 0, 9, 0
+     - 0, 0, 0, 0
+   * - ECO share of the A0 instances
+     - 0.006%
+     - 0.05%
+     - 0%
+   * - B0 setup at SS, hold at FF, sign-off
+     - +41.3, +6.2 ps
+     - +35.0, +8.1 ps
+     - +50.9, +6.4 ps
+   * - B0 worst data transition at SS, own check
+     - 81.6 ps
+     - 83.7 ps
+     - 75.5 ps
+   * - whole B0 run
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - PASS
+
+The builder's ECO mends the nets within 5% of the 90 ps limit. The top
+needs no change: its worst data net is under 90 ps and no hold end lies
+under the margin, so its B0 layout is its A0 layout under the B0
+constraints. The worst data transitions are the own check's, with the
+clock network left out (``make check-b0-counts REVISION=b0``).

@@ -203,3 +203,15 @@ own run and was not changed here. Every path through an SRAM rests on its
 typical-only model, so those figures are estimates. The columns by location
 are those of the run records Frame builder utilization and Top closure and
 of the sign-off reports of that run, whose layouts were not kept.
+
+Release run
+-----------
+
+The release run of 1.1 (commit ``8c80158``) ran the whole sign-off runs on
+the builder with its strip and the top with its bounded register tree
+(run record Top register tree). The builder passed with +35.5 ps of setup
+and +13.1 ps of hold, and the top with +50.9 ps and +11.4 ps. The top's
+worst setup path is ``scan_out`` from engine 0, and its worst MAC path
+``mac_ready`` at +54.4 ps. The builder's own check of its clock tree then
+missed its flop spread and one SRAM lead at SS (run record Builder flop
+spread), which the strip brought with it.

@@ -93,3 +93,23 @@ The worst setup path is still ``mac_data[119]`` from the builder, now at
 
 Not run here: the sign-off command's other groups, and the own checks on
 the sign-off extraction. Both come from the whole runs of the release.
+
+Release run
+-----------
+
+The release run of 1.1 (commit ``8c80158``) built this tree again on the
+builder with its MAC strip, and ran the whole sign-off runs and the own
+checks on the sign-off command's extraction:
+
+==========================================  ==============
+Figure                                      release 1.1
+==========================================  ==============
+whole runs, A0 and B0                       SIGNOFF PASS, SIGNOFF PASS
+worst clock net at SS, A0 and B0            51.8 ps (top), 58.1 ps (flat)
+top's own flop spread at SS, FF             19.8, 16.0 ps
+partition mismatch at SS, FF                5.4, 12.0 ps
+latest insertion at SS, FF                  543.9, 321.1 ps
+skew across the levels at SS, FF            54.3, 48.7 ps
+sign-off worst setup at SS                  +50.9 ps
+sign-off worst hold at FF                   +11.4 ps
+==========================================  ==============

@@ -249,6 +249,42 @@ after detailed routing, and area is the die.
      - 47 edges
      - 0
      - 437.9 x 219.0
+   * - mysid_builder
+     - release run of 1.1
+     - routed, GDS, SIGNOFF PASS
+     - +35.5
+     - 0
+     - +13.1
+     - not kept
+     - 0
+     - 160.8 x 204.1
+   * - mysid_tg
+     - release run of 1.1
+     - routed, GDS, SIGNOFF PASS
+     - +50.9
+     - 0
+     - +11.4
+     - not kept
+     - 0
+     - 437.9 x 219.0
+   * - mysid_builder_b0
+     - release run of 1.1, B0 ECO
+     - ECO routed, GDS, SIGNOFF PASS
+     - +35.0
+     - 0
+     - +8.1
+     - not rerouted globally
+     - 0
+     - 160.8 x 204.1
+   * - mysid_tg_b0
+     - release run of 1.1, B0 ECO, no cell changed
+     - ECO routed, GDS, SIGNOFF PASS
+     - +50.9
+     - 0
+     - +6.4
+     - not rerouted globally
+     - 0
+     - 437.9 x 219.0
 
 Sign-off runs
 -------------

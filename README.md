@@ -12,62 +12,87 @@ three levels: the top `mysid_tg`, four copies of the hardened engine
 
 ![Routed top level](runs/mysid_tg_route.png)
 
-Release 1.0 delivers both revisions of every level: A0, and B0, an ECO of
+Release 1.1 delivers both revisions of every level: A0, and B0, an ECO of
 the routed A0 databases that raises the hold uncertainty to 10 ps and cuts
-the data-net transition limit to 90 ps. Release 1.0 is tagged `v1.0`.
+the data-net transition limit to 90 ps. It is tagged `v1.1`.
 
-The design is **not signed off**. In the release run every level of both
-revisions gives SIGNOFF PASS in a whole run of the sign-off command, but
-two targets of the specification that the command does not judge still
-miss at the top: the share of the skew table that its own
-registers may spread over, and the 60 ps limit on one net of its register
-tree (see Status).
+In the release run of 1.1 every level of both revisions gives SIGNOFF PASS
+in a whole run of the sign-off command, every clock net of every level is
+within 60 ps, and the top's own registers keep to their share of the skew
+table. The design is still **not signed off**, because the builder's own
+flops spread 32.8 ps at SS against their 28 ps share, and one of its SRAMs
+is clocked 22.3 ps ahead of its flops against 20 ps (see Status).
+
+## Releases
+
+A tag does not always travel with the branch, so each release names the
+commit that its figures come from.
+
+| release | figures from | tag | changes since the release before |
+|---|---|---|---|
+| 1.1 | `8c80158`, release run of 2026-12-21 11:36 UTC | `v1.1` | The top's register tree holds its wires between cells to 60 um and its leaf clusters to 20 um across (run record Top register tree). The builder's MAC output registers stand next to their pins, with a lane for the port buffers, and the MAC outputs are budgeted at 500 ps with the builder's clock lag (run record MAC output margin). An own check of every clock net at 60 ps. Better tests or written arguments for every surviving mutant. `make signoff` in lanes of pinned threads, with the peak memory of every step and the pictures drawn as a step of their own. |
+| 1.0 | `919a239`, release run of 2026-12-21 00:15 UTC | `v1.0` at `31bcda7` | First release of A0 and B0 of every level. |
+
+Release 1.0 stays buildable at its commit.
 
 ## Release run
 
-The figures below come from `make signoff` on a clean checkout of commit
-`919a239` with an empty build folder, started 2026-12-21 00:15 UTC. The
-layouts, the partitions' and the top's A0 whole runs, the ECO and the own
-checks ran as the Makefile gives them. The B0 whole runs of the partitions
-first failed only on the record check, because `runs/signoff.csv` had no
-B0 rows yet. They were run once more with `--record` in the same checkout,
-as was the top's B0 run, and the rows were then committed. The remaining
-steps were run by the same step rules, with the frozen macro and grid
-check and the bad inputs of the frozen check and of the timing summary,
-which later commits add to `make signoff`. The timing summary failed at
-first, because it did not read the B0 form of the transition count and
-took the A0 layout's digest for B0. Its script was corrected, and it was
-run again on the same reports. `runs/signoff/` holds excerpts of
-each whole run, `runs/signoff.csv` their figures, and
-`runs/timing_summary.rst` the timing per level, revision, mode and corner.
-Every path through an SRAM and every power figure rests on the kit's
-typical-only SRAM model, so those figures are estimates.
+`make signoff` ran on a clean checkout of commit `8c80158` with an empty
+build folder, started 2026-12-21 11:36 UTC, with no step run by hand. It
+took 2 h 18 min on this 15-core machine, against 3 h 17 min for the
+release run of 1.0 here. The release run of 1.0 took 1.5 times as long on
+another, slower machine, which scales this run to about 3 h 25 min there. The six whole runs took 722 s
+(engine), 1,656 s (builder), 5,038 s (top), 832 s, 1,437 s and 4,177 s
+(B0), and the top's A0 and B0 runs overlapped for 67 minutes. The largest
+step peaks were 17.8 GB (builder B0), 15.0 GB (top B0), 14.9 GB (builder A0),
+14.5 GB (top A0) and 7.1 GB (engine B0). `runs/signoff/` holds
+excerpts of each whole run and the summary of every step, `runs/signoff.csv`
+the recorded figures, and `runs/timing_summary.rst` the timing per level,
+revision, mode and corner. The pictures in `runs/` were drawn from the
+layouts of this run.
+
+The summary reads "NOT SIGNED OFF: 4 failed, 0 open". The failed steps
+are the builder's own clock-tree check and the flat one of the top, each
+in A0 and B0, which judge the builder's flop spread and SRAM lead at SS
+(see Status).
+
+A first start of this run, at commit `e5f5872`, was stopped after 32
+minutes. The builder's and the top's figures had moved beyond the 2% that
+the record check allows, so the figures of the checks that give them were
+renewed first (commit `8c80158`). The top's power was left as recorded,
+because a run of the top's checks alone reads no partition power, and the
+whole run then passed its record check.
 
 ## Targets and results
+
+Every figure comes from the release run of 1.1. Figures that rest on the
+SRAMs' typical-only model (every path through an SRAM and every power
+figure) are estimates.
 
 A0:
 
 | target | limit | engine | builder | top | run |
 |---|---|---|---|---|---|
 | whole sign-off run | SIGNOFF PASS | PASS | PASS | PASS | `runs/signoff/` |
-| setup slack at SS | at least 0 | +41.3 ps | +18.9 ps | +6.1 ps | whole runs |
-| hold slack at FF, 5 ps uncertainty | at least 0 | +10.8 ps | +11.8 ps | +11.2 ps | whole runs |
-| flat timing across the levels | at least 0 | | | +29.3 ps setup at SS, +10.8 ps hold at FF | `make check-flat-timing` |
-| data transition | 120 ps (90 ps on SRAM inputs and partition ports) | met | met, worst 112.3 ps | met | whole runs |
-| clock transition at the registers | 60 ps | 29.7 ps | 32.7 ps | 37.1 ps | whole runs |
-| clock transition on every clock net | 60 ps | 55.7 ps | 59.0 ps | 82.5 ps at SS on one net (open) | `make check-clock-nets`, top whole run's electrical report |
-| insertion, top `clk` pin to every flop and SRAM | at most 595 ps | | | 515.8 ps SS, 302.2 ps FF | `make check-clock-insertion` |
-| skew across all levels | at most 100 ps | | | 63.9 ps SS, 37.8 ps FF | `make check-clock-insertion` |
-| skew shares: partition spread, partition mismatch, top's own flops | 28, 16, 26 ps | 16.3 ps | 22.2 ps | 13.3, 34.9 ps SS (open) | `make check-clock-insertion` |
-| hold buffers | under 8% of cell area | 3.0% | 2.7% | 4.3% | `make check-cell-mix` |
+| setup slack at SS | at least 0 | +41.3 ps | +35.5 ps | +50.9 ps | whole runs |
+| hold slack at FF, 5 ps uncertainty | at least 0 | +10.8 ps | +13.1 ps | +11.4 ps | whole runs |
+| flat timing across the levels | at least 0 | | | +35.5 ps setup at SS, +10.8 ps hold at FF | `make check-flat-timing` |
+| data transition | 120 ps (90 ps on SRAM inputs and partition ports) | 81.6 ps | 93.2 ps | 75.5 ps | whole runs, `make check-b0-counts` |
+| clock transition at the registers | 60 ps | 29.7 ps | 32.4 ps | 33.3 ps | whole runs |
+| clock transition on every clock net | 60 ps | 55.7 ps | 58.1 ps | 51.8 ps on its own nets, 58.1 ps flat through the partitions | `make check-clock-nets` |
+| insertion, top `clk` pin to every flop and SRAM | at most 595 ps | | | 543.9 ps SS, 321.1 ps FF | `make check-clock-insertion` |
+| skew across all levels | at most 100 ps | | | 54.3 ps SS, 48.7 ps FF | `make check-clock-insertion` |
+| skew shares: own flops of a partition, partition mismatch, top's own flops | 28, 16, 26 ps | 16.3 ps SS, 16.8 ps FF | 32.8 ps SS (open), 24.2 ps FF | 5.4, 19.8 ps SS; 12.0, 16.0 ps FF | `make check-clock-insertion` |
+| SRAM clock lead over its flops | at most 20 ps | 15.6 ps | 22.3 ps SS (open), 15.7 ps FF | | `make check-clock-insertion` |
+| hold buffers | under 8% of cell area | 3.0% | 2.1% | 2.1% | `make check-cell-mix` |
 | SLVT cells | at most 25% | 0% | 0% | 0% | `make check-cell-mix` |
-| utilization after placement (routed beside it) | 54% engine, 46% builder, within 3 points | 51.9% (55.0%) | 46.4% (48.6%) | | `make check-utilization` |
-| static IR drop | 1% partitions, 2% top | 0.71% | 0.51% | 1.77% | whole runs |
+| utilization after placement | 54% engine, 46% builder, within 3 points | 51.9% | 45.9% | | `make check-utilization` |
+| static IR drop | 1% partitions, 2% top | 0.71% | 0.47% | 1.77% | whole runs |
 | DRC and LVS | clean | clean | clean | clean | whole runs |
-| power at the workload (estimate) | | 28.1 mW | 52.2 mW | 169.5 mW | whole runs |
+| power at the workload (estimate) | | 28.1 mW | 51.9 mW | 169.2 mW | whole runs |
 | MAC throughput, 64-byte frames | at least 544 Gb/s | | | 544.1 Gb/s | top bench `+test=workload` |
 | descriptor accepted to first beat | at most 16 cycles | | 11 cycles | | builder bench `+test=latency` |
-| synthesized cells (ceiling) | 25,240 / 44,000 / 20,000 | 12,620 | 38,853 | 14,241 | whole runs |
+| synthesized cells (ceiling) | 25,240 / 44,000 / 20,000 | 12,620 | 38,834 | 14,266 | whole runs |
 | die | outline goal within 1% | 123.066 x 92 um | 160.758 x 204.12 um | 437.94 x 218.97 um | whole runs |
 
 B0, with hold uncertainty 10 ps and 90 ps on data nets:
@@ -75,14 +100,15 @@ B0, with hold uncertainty 10 ps and 90 ps on data nets:
 | target | limit | engine | builder | top | run |
 |---|---|---|---|---|---|
 | whole sign-off run, with the frozen check | SIGNOFF PASS | PASS | PASS | PASS | `runs/signoff/` |
-| instances changed by the ECO | at most 3% | 1 of 17,571, 0.006% | 93 of 60,189, 0.15% | 1 of 23,073, 0.004% | whole runs, frozen and goals |
-| setup slack at SS | at least 0 | +41.3 ps | +18.6 ps | +6.2 ps | whole runs |
-| hold slack at FF, 10 ps uncertainty | at least 0 | +6.2 ps | +6.8 ps | +6.2 ps | whole runs |
-| data transition | 90 ps | 81.6 ps | 89.3 ps | 79.0 ps | whole runs, top `make check-b0-counts REVISION=b0` |
-| clock transition on every clock net | 60 ps | 55.7 ps | 59.7 ps | 82.5 ps at SS on one net (open) | `make check-clock-nets REVISION=b0` |
-| flat timing across the levels, 10 ps hold uncertainty | at least 0 | | | +23.2 ps setup at SS, +6.2 ps hold at FF | `make check-flat-timing REVISION=b0` |
-| hold buffers | under 10% of cell area | 3.0% | 2.6% | 4.3% | `make check-cell-mix REVISION=b0` |
-| insertion and skew | 595 ps, 100 ps | | | 515.8 ps and 63.9 ps at SS, 302.3 ps and 37.9 ps at FF | `make check-clock-insertion REVISION=b0` |
+| instances changed by the ECO | at most 3% | 1 of 17,571, 0.006% | 28 (19 added, 9 resized), 0.05% | none, 0% | whole runs, frozen and goals |
+| setup slack at SS | at least 0 | +41.3 ps | +35.0 ps | +50.9 ps | whole runs |
+| hold slack at FF, 10 ps uncertainty | at least 0 | +6.2 ps | +8.1 ps | +6.4 ps | whole runs |
+| data transition | 90 ps | 81.6 ps | 83.7 ps | 75.5 ps | `make check-b0-counts REVISION=b0` |
+| clock transition on every clock net | 60 ps | 55.7 ps | 58.1 ps | 51.8 ps on its own nets, 58.1 ps flat through the partitions | `make check-clock-nets REVISION=b0` |
+| flat timing across the levels, 10 ps hold uncertainty | at least 0 | | | +35.4 ps setup at SS, +6.2 ps hold at FF | `make check-flat-timing REVISION=b0` |
+| hold buffers | under 10% of cell area | 3.0% | 2.1% | 2.1% | `make check-cell-mix REVISION=b0` |
+| insertion and skew | 595 ps, 100 ps | | | 544.1 ps and 54.4 ps at SS, 321.1 ps and 48.7 ps at FF | `make check-clock-insertion REVISION=b0` |
+| skew shares | 28, 16, 26 ps | met | 33.0 ps SS (open), SRAM lead 21.7 ps SS (open) | 5.4, 19.8 ps SS; 12.0, 16.0 ps FF | `make check-clock-insertion REVISION=b0` |
 | macro places and power grid against A0 | unchanged | unchanged | unchanged | unchanged | `make check-frozen-b0` |
 
 `CONNECTIONS` stays at 1,024: the engine synthesizes to about 12,600 cells
@@ -124,24 +150,40 @@ Closed:
   `make fault-timing-summary`).
 - Hand-off views of every level and revision (`make handoff`) and the
   timing summary (`make timing-summary`).
-- CI (`.ci/run`, which runs `make ci`) took 5 min 34 s on a clean clone at commit `8cca416`.
+- CI (`.ci/run`, which runs `make ci`) took 9 min 24 s on a clean clone at commit `e5f5872`, while layouts ran beside it.
+
+Closed in release 1.1:
+
+- Every clock net of every level and revision is within 60 ps at SS
+  (`make check-clock-nets`, which traces each clock from its port through
+  every buffer, inverter and clock gate, flat through the partitions). The
+  top's register tree holds its wires between cells to 60 um and its leaf
+  clusters to 20 um, so the slow inner net of release 1.0 (82.5 ps) is
+  gone and the top's own flops keep to their 26 ps share (run record Top
+  register tree).
+- The MAC output margin: the builder's output registers now stand next to
+  their pins, and the builder's own budget covers the top's wire and its
+  clock lag. The top's worst setup rose from +6.1 ps to +50.9 ps, and its
+  worst MAC path is now `mac_ready` at +54.4 ps (run record MAC output
+  margin). The budget of every interface of
+  the top is in the specification, section Interface budgets.
+- Every mutant that survived the release run of 1.0 has a better test or
+  a written argument in the specification. The engine's `command_wait`
+  run checks the bound on a passed-over connection's wait and catches
+  engine mutant 22.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The top's own registers spread 34.9 ps at SS and 30.4 ps at FF against
-  their share of 26 ps in the skew table. Three attempts to balance them
-  missed (run record Top closure). The table itself was split anew from the
-  measured partition figures, as the specification explains.
-- One net of the top's register tree, into `clkbuf_leaf_6_clk`, reaches
-  82.5 ps at SS and 79.4 ps at TT, over the 60 ps limit on clock nets. The
-  sign-off command holds that net to the data limit, and the clock pins of
-  every register are within 60 ps. The same slow stage makes the late
-  branch above. The clock tree is frozen in B0, so B0 has the same net.
+- The builder's own flops spread 32.8 ps at SS against their 28 ps share,
+  and `u_buffer1` is clocked 22.3 ps ahead of its flops against 20 ps
+  (33.0 ps and 21.7 ps in B0). Both are met at FF. This came with the MAC
+  output strip. A tighter skew bound on the builder's tree met both, but
+  made the builder 20 ps later than the engines at the top (run record
+  Builder flop spread).
 - An engine with a sparse eligible set whose banks repeat with period three
   gets about 0.73 descriptors a cycle. The specification states the limit;
   the fix, which lets the first picker stage hand the second a second
-  group, is a functional change for after the release.
-
+  group, is a functional change for the next job.
 
 ## Using the repository
 
@@ -212,7 +254,9 @@ step fails if its memory cannot be read (`make fault-peak-memory`).
 
 ### Plan
 
-The plan rests on whole runs of the sign-off command at `-j 6` on the
+The release run of 1.1 took 2 h 18 min against the plan's 2 h 05 min (see
+Release run for its step times and peaks). The plan below was made before
+it. It rests on whole runs of the sign-off command at `-j 6` on the
 release run's layouts (commit `31bcda7`), each in its own output folder
 while other work loaded the machine, and on the release run's step times
 on this 15-core machine. The runs are bound by the processor: the engine's
