@@ -285,6 +285,15 @@ after detailed routing, and area is the die.
      - not rerouted globally
      - 0
      - 437.9 x 219.0
+   * - mysid_builder
+     - tree skew bound 20 ps, not kept (run record Builder flop spread)
+     - routed, GDS
+     - +9.4
+     - 0
+     - +12.6
+     - not kept
+     - 0
+     - 160.8 x 204.1
 
 Sign-off runs
 -------------
