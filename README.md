@@ -150,7 +150,7 @@ Closed:
   `make fault-timing-summary`).
 - Hand-off views of every level and revision (`make handoff`) and the
   timing summary (`make timing-summary`).
-- CI (`.ci/run`, which runs `make ci`) took 9 min 24 s on a clean clone at commit `e5f5872`, while layouts ran beside it.
+- CI (`.ci/run`, which runs `make ci`) took 5 min 30 s on a clean clone at commit `057ae9c`, the release content.
 
 Closed in release 1.1:
 
