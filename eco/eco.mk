@@ -59,7 +59,7 @@ endef
 # through the ECO's copy of the partition scripts' entry.
 define eco_partition_rules
 $(1)_B0_ORFS = $$($(1)_ORFS) WORK_HOME=$$(CURDIR)/build/$(1)_b0
-$(call eco_rules,$(1),$$($(1)_B0_ORFS),$$($(1)_REPORT) WORK_HOME=$$(CURDIR)/build/$(1)_b0 PARTITION_SCRIPTS=$$(CURDIR)/eco,eco/constraints_after_tree.tcl,flow/scripts/constraints_after_tree.tcl flow/scripts/report_stage.tcl)
+$(call eco_rules,$(1),$$($(1)_B0_ORFS),$$($(1)_REPORT) WORK_HOME=$$(CURDIR)/build/$(1)_b0 PARTITION_SCRIPTS=$$(CURDIR)/eco,eco/constraints_after_tree.tcl,flow/scripts/constraints_after_tree.tcl tools/estimate_rules.tcl flow/scripts/report_stage.tcl)
 
 # Views of the B0 partition, by the A0 views' script and steps
 $(ECO_VIEW_DIR)/$(1).key: FORCE | build/$(1)_b0/eco.done

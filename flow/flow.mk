@@ -36,7 +36,8 @@ FLOOR_SCRIPTS = flow/scripts/dont_use.tcl flow/scripts/pins.tcl flow/scripts/mac
 GLOBAL_PLACE_SCRIPTS = flow/scripts/scan_stitch.tcl flow/scripts/write_def.tcl
 PLACE_SCRIPTS = flow/scripts/repair_place.tcl flow/scripts/repair_legal.tcl
 CTS_SCRIPTS = flow/partition_route.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl \
-  flow/scripts/constraints_after_tree.tcl flow/scripts/grt_repair.tcl
+  flow/scripts/constraints_after_tree.tcl tools/estimate_rules.tcl flow/scripts/grt_repair.tcl \
+  flow/scripts/clock_trim.tcl
 FINAL_SCRIPTS = flow/scripts/report_stage.tcl
 
 define partition_rules
@@ -53,7 +54,8 @@ $(1)_ORFS = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
   SDC_FILE=$$(abspath $$($(1)_SDC)) SDC_MODE=flow MACRO_LIB_DIR=$$(abspath $$(MACRO_LIB_DIR)) \
   NUM_CORES=$$(FLOW_THREADS) OPENROAD_EXE=$$(LAYOUT_EXE) \
   PARTITION_SDC=$$(abspath $$($(1)_SDC)) $$(call layout_flow_settings,$(1))
-$(1)_REPORT = $$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/report_stage.tcl
+$(1)_REPORT = $$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/report_stage.tcl \
+  CLOCK_SPREAD_SHARE=$$(CHECK_PARTITION_SPREAD_PS) SRAM_LEAD_SHARE=$$(CHECK_SRAM_LEAD_PS)
 
 .PHONY: synth-$(1) floorplan-$(1) globalplace-$(1) place-$(1) report-$(1) clean-$(1)
 .PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)

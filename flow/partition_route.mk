@@ -14,14 +14,20 @@ export CLOCK_ROOT_BUFFERS ?= 0
 export CLOCK_ROOT_BUFFER = BUFx4_ASAP7_75t_R
 
 # SRAM clocks
-# Each SRAM is clocked through two buffers of its own from the register
-# tree, aimed on placement estimates at 10 ps ahead of the flops that launch
-# into it at the slow corner. The skew budget gives the SRAMs up to 20 ps.
-# On extracted wires the lead comes out a few picoseconds larger at the slow
-# corner and 10 to 15 ps smaller at the fast one.
+# Each SRAM is clocked through three buffers of its own from the register
+# tree, aimed at 10 ps ahead of the flops that launch into it at the slow
+# corner, with arrivals taken as the clock-tree check takes them and wires
+# estimated from the extraction rules. The skew budget gives the SRAMs up
+# to 20 ps. The tap alone landed up to 17 ps from the aim, so the middle
+# and last buffers are then sized to it from the list, with the clock edge
+# at their loads within the slew aim; the clock trim on the global routes
+# sizes them to it once more.
 export SRAM_TAP_BUFFER = BUFx12f_ASAP7_75t_R
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 export SRAM_CLOCK_LEAD = 10
+export SRAM_TUNE_BUFFERS = BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
+  BUFx4f_ASAP7_75t_R
+export SRAM_CLOCK_SLEW = 40
 
 # Timing repair at both corners
 # Hold is repaired to 11 ps beyond the 5 ps uncertainty of the constraints.
@@ -31,6 +37,19 @@ export SRAM_CLOCK_LEAD = 10
 # 12 ps of uncertainty, so that they keep over 10 ps of slack.
 export HOLD_SLACK_MARGIN = 11
 export SRAM_HOLD_UNCERTAINTY = 12
+
+# Clock trim on the global routes
+# Clock gates and leaf buffers with a flop outside a window of 20 ps around
+# the mean of all flops are resized to bring their flops into it, with their
+# output edges within the slew aim, and the SRAMs' last two buffers to their
+# aim. The window leaves 8 ps of the 28 ps share for what detailed routing
+# and the B0 ECO may add.
+export CLOCK_TRIM_SPREAD = 20
+export CLOCK_TRIM_SLEW = 40
+export CLOCK_TRIM_GATES = ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R \
+  ICGx5_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+export CLOCK_TRIM_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/constraints_after_tree.tcl

@@ -10,9 +10,11 @@ shares of the skew table at SS, in both revisions::
     FAIL  SRAM u_buffer1.u_macro at 283.7 ps, +22.3 ps ahead of its 295 launching flops, within 20 ps
 
 At FF the spread is 24.2 ps and every SRAM lead is within 20 ps. The flow's
-own report on the router's extraction gave 23.5 ps at SS, because it
-judges the late arrivals alone, where the check takes the mean of the
-early and late ones.
+own report after the clock tree gave 23.5 ps at SS. This record first put
+that down to the report judging the late arrivals alone; that was wrong,
+since the report takes the mean of the early and late ones as the check
+does, and the figure came from the platform's wire estimates (run record
+Builder clock branches).
 
 Cause
 -----

@@ -35,10 +35,12 @@ export MAC_PORT_LANE_WIDTH = 2.0
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/mysid_builder/mac_strip.tcl
 
 # Clock tree
-# The tree of low-threshold buffers reaches about 245 ps at the slow corner
-# on extracted wires, under the partition's share of 250 to 300 ps. A
-# buffer at its root adds some 35 ps.
-export CLOCK_ROOT_BUFFERS = 1
+# With its wires and leaf clusters bounded, the tree of low-threshold
+# buffers reaches about 300 ps at the slow corner on extracted wires,
+# where the tree without those bounds and with one buffer at its root
+# reached as far. It gets no root buffer, so that its mean insertion stays
+# where the top's tree was balanced to it.
+export CLOCK_ROOT_BUFFERS = 0
 
 # Transition and load repair
 # The write data of the buffer column run up to 90 um along its west side,

@@ -4,6 +4,7 @@
 # The platform's estimate (51 ohm/um) is that of the thin layers, and the
 # tree's trunks are routed higher.
 set_wire_rc -clock -layer M5
+source $::env(ESTIMATE_RULES_TCL)
 
 # Take the SRAM clock pins off the clock net
 # The tree builder would put the SRAMs on a tree of their own, clocked far

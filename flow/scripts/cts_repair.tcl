@@ -19,12 +19,24 @@ proc clock_root { net } {
   return ""
 }
 
+# Clock arrival at the slow corner as the clock-tree check takes it
+# The mean of the early and late arrivals, on estimates from the extraction
+# rules.
+proc clock_time { pin } {
+  with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+  if { [regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
+    return [expr { ($early + $late) / 2.0 }]
+  }
+  utl::error FLW 952 "no clock arrival at [get_full_name $pin]"
+}
+
 # Measure the clock arrival at the flops
+estimates_from_rules
 estimate_parasitics -placement
 set latencies {}
 foreach inst [$block getInsts] {
   if { [string match *DF* [[$inst getMaster] getName]] } {
-    lappend latencies [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    lappend latencies [clock_time [get_pins [$inst getName]/CLK]]
   }
 }
 set mean_latency [expr { [tcl::mathop::+ {*}$latencies] / double([llength $latencies]) }]
@@ -54,7 +66,7 @@ proc best_tap { nets pin_x pin_y target buffer_delay } {
       if { [$iterm getIoType] ne "INPUT" } { continue }
       lassign [$iterm getAvgXY] found x y
       set distance [expr { (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) }]
-      set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      set arrival [clock_time [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
       set time [expr { $arrival + $buffer_delay + 0.5 * $distance }]
       set cost [expr { abs($time - $target) + 0.1 * $distance }]
       if { $best eq "" || $cost < [lindex $best 0] } {
@@ -121,7 +133,7 @@ foreach entry $hung {
     -group_path_count 5000 -endpoint_path_count 1] {
     set start [$block findInst [file dirname [get_full_name [get_property $path startpoint]]]]
     if { $start ne "NULL" && [string match *DF* [[$start getMaster] getName]] } {
-      lappend times [get_property [get_pins [$start getName]/CLK] arrival_max_rise]
+      lappend times [clock_time [get_pins [$start getName]/CLK]]
     }
   }
   set own [expr { [llength $times] ? [tcl::mathop::+ {*}$times] / double([llength $times]) : $mean_latency }]
@@ -133,8 +145,8 @@ foreach round { 1 2 3 4 } {
     lassign $entry sram first middle last pin_x pin_y root_name
     set name [$sram getName]
     set target [dict get $targets $name]
-    set input [get_property [get_pins [$first getName]/A] arrival_max_rise]
-    set output [get_property [get_pins $name/clk] arrival_max_rise]
+    set input [clock_time [get_pins [$first getName]/A]]
+    set output [clock_time [get_pins $name/clk]]
     set tap [[$first findITerm A] getNet]
     lassign [$first getLocation] first_x first_y
     if { ![dict exists $best $name] || abs($output - $target) < [lindex [dict get $best $name] 0] } {
@@ -168,12 +180,49 @@ foreach entry $hung {
   puts [format "%s on %s, clocked at %.1f ps, %.1f ps from its aim" [$sram getName] [$tap getName] $output $miss]
 }
 detailed_placement
+
+# Tune each SRAM's last two buffers to its aim
+# A tap can land 10 to 17 ps from the aim, since the arrivals on the tree's
+# nets lie a buffer's delay apart. The middle and last buffers are each
+# tried in the sizes and flavours listed, and the pair that comes nearest
+# the aim is kept, where the clock edge at both of their loads stays within
+# the slew aim.
+set sizes $::env(SRAM_TUNE_BUFFERS)
+estimate_parasitics -placement
+foreach entry $hung {
+  lassign $entry sram first middle last
+  set name [$sram getName]
+  set target [dict get $targets $name]
+  set pair [list [[$middle getMaster] getName] [[$last getMaster] getName]]
+  set start_miss [expr { abs([clock_time [get_pins $name/clk]] - $target) }]
+  set best_miss $start_miss
+  foreach middle_size $sizes {
+    foreach last_size $sizes {
+      $middle swapMaster [[ord::get_db] findMaster $middle_size]
+      $last swapMaster [[ord::get_db] findMaster $last_size]
+      estimate_parasitics -placement
+      set miss [expr { abs([clock_time [get_pins $name/clk]] - $target) }]
+      set slew [expr { max([get_property [get_pins [$last getName]/A] slew_max], \
+        [get_property [get_pins $name/clk] slew_max]) }]
+      if { $slew <= $::env(SRAM_CLOCK_SLEW) && $miss < $best_miss - 0.5 } {
+        set best_miss $miss
+        set pair [list $middle_size $last_size]
+      }
+    }
+  }
+  $middle swapMaster [[ord::get_db] findMaster [lindex $pair 0]]
+  $last swapMaster [[ord::get_db] findMaster [lindex $pair 1]]
+  puts [format "%s through %s, %.1f ps from its aim, %.1f ps before tuning" $name [join $pair { and }] $best_miss $start_miss]
+}
+detailed_placement
 foreach entry $hung {
   foreach buffer [lrange $entry 1 3] {
     $buffer setDoNotTouch 1
   }
 }
 global_connect
+
+estimates_from_platform
 
 # Delay the tree at its root
 # A tree that comes out under the partition's share of the insertion delay

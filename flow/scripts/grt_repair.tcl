@@ -1,4 +1,21 @@
-# Transition repair behind the global route
+# Clock trim and transition repair behind the global route
+
+# Trim the register tree on the global routes
+# The flow's repair at this stage came before, so setup and hold are
+# repaired again on the trimmed tree.
+source $::env(ESTIMATE_RULES_TCL)
+global_route -start_incremental
+estimates_from_rules
+estimate_parasitics -global_routing
+source [file join [file dirname [info script]] clock_trim.tcl]
+estimates_from_platform
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing_helper
+detailed_placement
+global_route -end_incremental
 
 # Repair transitions once more on the global routes
 # The flow's timing repair at this stage comes after its transition repair,

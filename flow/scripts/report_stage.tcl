@@ -15,13 +15,13 @@ set ::env(SRAM_HOLD_UNCERTAINTY) 5
 source $::env(PARTITION_SCRIPTS)/constraints_after_tree.tcl
 
 # Read the parasitics
+# Estimates come from the extraction rules.
+source $::env(ESTIMATE_RULES_TCL)
+estimates_from_rules
 # Extracted wires are read once for each corner, since a single read left
 # the fast corner's hold a few picoseconds off.
 switch $::env(REPORT_PARASITICS) {
-  placement {
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
-  }
+  placement { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
   extraction {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -115,7 +115,12 @@ puts [format "data nets: %d from 90 to 120 ps, %d over 120 ps, worst %.1f ps" $c
 puts [format "SRAM input and port nets: %d over 90 ps, worst %.1f ps" $tight_over $worst_tight]
 
 # Measure the clock arrival at the flops and the SRAMs
-# Each arrival is the mean of early and late, as the port budgets take it.
+# Each arrival is the mean of early and late at one corner, as the port
+# budgets and the clock-tree check of sign-off take it. The figures are
+# judged against the shares of the skew table, as that check judges them,
+# but on this stage's parasitics: placement estimates after the tree,
+# global-route estimates after global route, the flow's own extraction at
+# the end.
 proc clock_arrival { pin scene } {
   with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
   if { [regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
@@ -123,14 +128,38 @@ proc clock_arrival { pin scene } {
   }
   return ""
 }
+
+# Name the branch that clocks a pin: the first clock gate above it, or the
+# ungated tree. Buffers and inverters are walked through.
+proc clock_branch { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    if { $net eq "NULL" } { return unclocked }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if { [$pin isOutputSignal] } { set driver [$pin getInst] }
+    }
+    if { $driver eq "" } { return ungated }
+    if { [string match ICG* [[$driver getMaster] getName]] } { return [$driver getName] }
+    set input [$driver findITerm A]
+    if { $input eq "NULL" } { return [$driver getName] }
+    set net [$input getNet]
+  }
+  return unclocked
+}
+set spread_share $::env(CLOCK_SPREAD_SHARE)
+set lead_share $::env(SRAM_LEAD_SHARE)
 set flop_pins {}
 set sram_pins {}
+set branches [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { [[$inst getMaster] isBlock] } {
     lappend sram_pins [get_pins [$inst getName]/clk]
   } elseif { [string match SDF* $master] || [string match DFF* $master] } {
-    lappend flop_pins [get_pins [$inst getName]/CLK]
+    set pin [get_pins [$inst getName]/CLK]
+    lappend flop_pins $pin
+    dict lappend branches [clock_branch [$inst findITerm CLK]] $pin
   }
 }
 
@@ -143,32 +172,72 @@ foreach inst [$block getInsts] {
     -group_path_count 5000 -endpoint_path_count 1] {
     set start [$block findInst [file dirname [get_full_name [get_property $path startpoint]]]]
     if { $start eq "NULL" || ![string match *DF* [[$start getMaster] getName]] } { continue }
-    dict set flops [$start getName] 1
+    dict set flops [get_full_name [get_pins [$start getName]/CLK]] 1
   }
   dict set sram_flops [$inst getName] [dict keys $flops]
 }
+set over_share {}
 foreach scene { slow fast } {
   set times {}
+  set flop_time [dict create]
   foreach pin $flop_pins {
     set time [clock_arrival $pin $scene]
-    if { $time ne "" } { lappend times $time }
+    if { $time ne "" } {
+      lappend times $time
+      dict set flop_time [get_full_name $pin] $time
+    }
   }
   set mean [expr { [tcl::mathop::+ {*}$times] / double([llength $times]) }]
   set low [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
-  puts [format "clock at %s: %d flops from %.1f to %.1f ps, mean %.1f, spread %.1f ps" \
-    $scene [llength $times] $low $high $mean [expr { $high - $low }]]
+  set spread [expr { $high - $low }]
+  puts [format "clock at %s: %d flops from %.1f to %.1f ps, mean %.1f, spread %.1f ps against a share of %s ps" \
+    $scene [llength $times] $low $high $mean $spread $spread_share]
+  if { $spread > $spread_share } {
+    lappend over_share [format "flop spread %.1f ps at %s" $spread $scene]
+  }
   foreach pin $sram_pins {
     set time [clock_arrival $pin $scene]
     set sram [file dirname [get_full_name $pin]]
     set own {}
     foreach flop [dict get $sram_flops $sram] {
-      lappend own [clock_arrival [get_pins $flop/CLK] $scene]
+      if { [dict exists $flop_time $flop] } { lappend own [dict get $flop_time $flop] }
     }
     set own_mean [expr { [llength $own] ? [tcl::mathop::+ {*}$own] / double([llength $own]) : $mean }]
+    set lead [expr { $own_mean - $time }]
     puts [format "  %s at %.1f ps, %.1f ps ahead of the mean flop, %.1f ps ahead of its %d launching flops" \
-      $sram $time [expr { $mean - $time }] [expr { $own_mean - $time }] [llength $own]]
+      $sram $time [expr { $mean - $time }] $lead [llength $own]]
+    if { abs($lead) > $lead_share } {
+      lappend over_share [format "%s lead %.1f ps at %s" $sram $lead $scene]
+    }
   }
+  # The branches, earliest first, with the place of each clock gate
+  set rows {}
+  dict for { branch pins } $branches {
+    set own {}
+    foreach pin $pins {
+      if { [dict exists $flop_time [get_full_name $pin]] } { lappend own [dict get $flop_time [get_full_name $pin]] }
+    }
+    if { ![llength $own] } { continue }
+    lappend rows [list [expr { [tcl::mathop::+ {*}$own] / double([llength $own]) }] $branch [llength $own] \
+      [tcl::mathfunc::min {*}$own] [tcl::mathfunc::max {*}$own]]
+  }
+  foreach row [lsort -real -index 0 $rows] {
+    lassign $row branch_mean branch count branch_low branch_high
+    set place ""
+    set gate [$block findInst $branch]
+    if { $gate ne "NULL" } {
+      lassign [$gate getLocation] gate_x gate_y
+      set place [format ", gate at (%.1f, %.1f) um" [expr { $gate_x / double($dbu) }] [expr { $gate_y / double($dbu) }]]
+    }
+    puts [format "  branch %s: %d flops from %.1f to %.1f ps, mean %.1f%s" \
+      $branch $count $branch_low $branch_high $branch_mean $place]
+  }
+}
+if { [llength $over_share] } {
+  puts "clock shares missed at this stage: [join $over_share {; }]"
+} else {
+  puts "clock shares met at this stage: flop spread within $spread_share ps and SRAM leads within $lead_share ps at both corners"
 }
 report_clock_skew -scenes slow -digits 1
 report_clock_skew -scenes fast -digits 1
