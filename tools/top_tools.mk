@@ -20,3 +20,8 @@ endef
 TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_slew 45 \
   -distance_between_buffers 60 -sink_clustering_max_diameter 20 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# Repair on the routed top
+# The layout tool's own routed repair, run after detailed routing on the
+# router's extraction.
+TOP_ROUTE_REPAIR = tools/top_route_repair.tcl

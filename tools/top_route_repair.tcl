@@ -5,7 +5,7 @@ load_design 5_2_route.odb 5_1_grt.sdc
 
 # Read the constraints on the routed wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-source [file dirname [info script]]/constraints_after_tree.tcl
+source $::env(TOP_SCRIPTS_DIR)/constraints_after_tree.tcl
 
 # Repair setup, hold and transitions on extracted wires
 # The global routes through the spine came out shorter than the detailed
