@@ -37,7 +37,7 @@ GLOBAL_PLACE_SCRIPTS = flow/scripts/scan_stitch.tcl flow/scripts/write_def.tcl
 PLACE_SCRIPTS = flow/scripts/repair_place.tcl flow/scripts/repair_legal.tcl
 CTS_SCRIPTS = flow/partition_route.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl \
   flow/scripts/constraints_after_tree.tcl tools/estimate_rules.tcl flow/scripts/grt_repair.tcl \
-  flow/scripts/clock_trim.tcl
+  flow/scripts/clock_trim.tcl flow/scripts/route_trim.tcl
 FINAL_SCRIPTS = flow/scripts/report_stage.tcl
 
 define partition_rules

@@ -44,12 +44,19 @@ export SRAM_HOLD_UNCERTAINTY = 12
 # output edges within the slew aim, and the SRAMs' last two buffers to their
 # aim. The window leaves 8 ps of the 28 ps share for what detailed routing
 # and the B0 ECO may add.
+export CLOCK_TRIM_CLOCK = clk
 export CLOCK_TRIM_SPREAD = 20
+export CLOCK_TRIM_SRAMS = 1
 export CLOCK_TRIM_SLEW = 40
 export CLOCK_TRIM_GATES = ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R \
   ICGx5_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
 export CLOCK_TRIM_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
   BUFx16f_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+
+export CLOCK_TRIM_VT_ONLY = 0
+
+# Clock trim on the routed partition, by threshold alone
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_trim.tcl
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/constraints_after_tree.tcl

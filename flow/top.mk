@@ -62,14 +62,16 @@ $(TOP)_REPORTS = build/$(TOP)/reports/asap7/$(TOP)/base
 $(TOP)_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk WORK_HOME=$(CURDIR)/build/$(TOP) \
   SDC_FILE=$(abspath $($(TOP)_SDC)) SDC_MODE=flow VIEW_DIR=$(abspath $(VIEW_DIR)) \
-  NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(LAYOUT_EXE) CTS_ARGS="$(TOP_CTS_ARGS)"
+  NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(LAYOUT_EXE) CTS_ARGS="$(TOP_CTS_ARGS)" \
+  ESTIMATE_RULES_TCL=$(LAYOUT_ESTIMATE_RULES)
 $(TOP)_REPORT = $($(TOP)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/report_stage.tcl TOP_SCRIPTS_DIR=$(CURDIR)/flow/$(TOP)
 
 TOP_FLOOR_SCRIPTS = $(addprefix flow/$(TOP)/,outline.tcl floorplan.tcl pins.tcl partitions.tcl pdn.tcl) \
   flow/scripts/dont_use.tcl flow/scripts/pins.tcl flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl
 TOP_GLOBAL_PLACE_SCRIPTS = flow/$(TOP)/scan_stitch.tcl
 TOP_PLACE_SCRIPTS = flow/scripts/repair_place.tcl flow/scripts/repair_legal.tcl
-TOP_CTS_SCRIPTS = $(addprefix flow/$(TOP)/,route.mk cts_prepare.tcl cts_balance.tcl constraints_after_tree.tcl grt_prepare.tcl grt_repair.tcl)
+TOP_CTS_SCRIPTS = $(addprefix flow/$(TOP)/,route.mk cts_prepare.tcl cts_balance.tcl constraints_after_tree.tcl grt_prepare.tcl grt_repair.tcl) \
+  flow/scripts/clock_trim.tcl tools/estimate_rules.tcl
 TOP_FINAL_SCRIPTS = flow/$(TOP)/report_stage.tcl
 
 .PHONY: synth-$(TOP) floorplan-$(TOP) globalplace-$(TOP) place-$(TOP) report-$(TOP) clean-$(TOP)
@@ -152,13 +154,17 @@ build/$(TOP)/grt.done: build/$(TOP)/grt.key
 	touch $@
 
 # Detailed route, timing repair on the routed top and filler cells
+# The routed repair is the layout tool's own step, named in tools/. The
+# clock trim on the router's extraction follows it.
 build/$(TOP)/route.key: build/$(TOP)/grt.done FORCE
-	$(call content_key,build/$(TOP)/grt.key flow/$(TOP)/route_repair.tcl)
+	$(call content_key,build/$(TOP)/grt.key $(TOP_ROUTE_REPAIR) flow/$(TOP)/route_trim.tcl flow/scripts/clock_trim.tcl)
 
 build/$(TOP)/route.done: build/$(TOP)/route.key
 	@echo "detailed route of $(TOP)"
 	$($(TOP)_ORFS) do-5_2_route
-	$($(TOP)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair
+	$($(TOP)_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_ROUTE_REPAIR) RUN_LOG_NAME_STEM=5_2_repair TOP_SCRIPTS_DIR=$(CURDIR)/flow/$(TOP)
+	$($(TOP)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/route_trim.tcl RUN_LOG_NAME_STEM=5_2_trim TOP_SCRIPTS_DIR=$(CURDIR)/flow/$(TOP)
+	@grep -E '^clock trim' build/$(TOP)/logs/asap7/$(TOP)/base/5_2_trim.log
 	$($(TOP)_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

@@ -36,11 +36,16 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/mysid_builder/mac_strip.tcl
 
 # Clock tree
 # With its wires and leaf clusters bounded, the tree of low-threshold
-# buffers reaches about 300 ps at the slow corner on extracted wires,
-# where the tree without those bounds and with one buffer at its root
-# reached as far. It gets no root buffer, so that its mean insertion stays
-# where the top's tree was balanced to it.
-export CLOCK_ROOT_BUFFERS = 0
+# buffers reaches about 300 ps at the slow corner on extracted wires. Its
+# root buffer stands beside the clock pin, so that the pin drives a short
+# net: without it the pin drove the long wire to the tree's first buffer
+# (the builder's slowest clock net, 56.3 ps), the builder's timing view
+# put its flops 7.7 ps later than flat timing did, and the top balanced to that missed its partition mismatch share
+# (19.4 ps at SS). A low-threshold BUFx16f adds about 12 ps, where the
+# regular BUFx4 of release 1.1 added 36 ps over the bounded tree (run
+# record Builder clock branches).
+export CLOCK_ROOT_BUFFERS = 1
+export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 
 # Transition and load repair
 # The write data of the buffer column run up to 90 um along its west side,

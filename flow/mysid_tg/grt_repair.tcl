@@ -89,6 +89,8 @@ proc route_changes { } {
 }
 
 # Balance the top's register tree on the global routes
+# The arrivals are measured on estimates from the extraction rules, as in
+# the partitions, and repair returns to the platform's figures.
 # The tree is built on placement estimates. The global routes through the
 # crowded spine then lengthen the branches there, while those in the south
 # margin stay short, and the top's own flops spread over 30 ps at SS. A
@@ -96,6 +98,9 @@ proc route_changes { } {
 # buffer at the input of its node, of the size that brings it nearest the
 # mean. Leaf buffers sized up for the late groups loaded their parents and
 # made those groups later still, so late groups are left as they are.
+source $::env(ESTIMATE_RULES_TCL)
+estimates_from_rules
+estimate_parasitics -global_routing
 set groups [tree_groups]
 set means [group_means $groups]
 set mean [dict get $means ""]
@@ -149,6 +154,109 @@ set times [lmap node [dict keys $groups] { if { [dict exists $means $node] } { d
 puts [format "top register tree balanced: %d delay buffers, groups from %+.1f to %+.1f ps about the mean" \
   [dict size $delays] [expr { [tcl::mathfunc::min {*}$times] - [dict get $means ""] }] \
   [expr { [tcl::mathfunc::max {*}$times] - [dict get $means ""] }]]
+
+# Trim the tree's clock gates and leaves into a window about the mean
+# The delay buffers above move only early groups. The clock trim of the
+# partitions then resizes each gate and leaf buffer with a flop outside
+# the window, late ones included, and judges each size by the arrivals at
+# its own flops.
+global_route -start_incremental
+estimate_parasitics -global_routing
+source $::env(FLOW_SCRIPTS)/clock_trim.tcl
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# Trim the partitions' branches on the global routes
+# The branches are chosen after the tree on placement estimates. On the
+# global routes the builder then came 14.7 ps ahead of the latest engine at
+# SS and 10.8 ps behind the earliest at FF, against the 16 ps share, since
+# the builder's insertion shrinks less from SS to FF than the engines'.
+# Each cell of a partition's own branch (its repeaters after the middle,
+# its delay buffers and its last buffer) is tried in every master of its
+# list, one cell at a time and three times over, and the master that best
+# lowers the larger of the two corners' mismatches, with a tenth of their
+# sum as a lesser aim, is kept, where the edge at its loads stays within
+# the slew aim. Resizing the last buffers alone left one top at 16.4 ps at
+# SS, and the lists of the tree stage moved a branch in steps too coarse to
+# bring the two corners level, so the lists here hold every size. A
+# partition's mean is its pin's arrival plus its flops' mean insertion
+# from its view.
+proc partition_arrival { pin scene } {
+  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+  if { [regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
+    return [expr { ($early + $late) / 2.0 }]
+  }
+  utl::error FLW 970 "no clock arrival at [get_full_name $pin]"
+}
+set partition_insertion [dict create]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } { continue }
+  foreach scene { slow fast } {
+    set file [open $::env(VIEW_DIR)/[[$inst getMaster] getName]_$scene.clock]
+    dict set partition_insertion [$inst getName] $scene [dict get [read $file] flop_mean]
+    close $file
+  }
+}
+proc partition_mismatch { insertion } {
+  set result {}
+  foreach scene { slow fast } {
+    set means {}
+    dict for { name corners } $insertion {
+      lappend means [expr { [partition_arrival [get_pins $name/clk] $scene] + [dict get $corners $scene] }]
+    }
+    lappend result [expr { [tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means] }]
+  }
+  return $result
+}
+proc partition_score { mismatches } {
+  expr { [tcl::mathfunc::max {*}$mismatches] + 0.1 * [tcl::mathop::+ {*}$mismatches] }
+}
+set branch_cells {}
+dict for { name corners } $partition_insertion {
+  foreach inst [$block getInsts] {
+    set cell [$inst getName]
+    if { [string match ${name}_clock_branch_* $cell] } {
+      lappend branch_cells [list $inst $::env(TOP_TRIM_BRANCH_BUFFERS)]
+    } elseif { [string match ${name}_clock_delay_* $cell] } {
+      lappend branch_cells [list $inst $::env(TOP_BRANCH_DELAY_BUFFERS)]
+    } elseif { $cell eq "${name}_clock_buffer" } {
+      lappend branch_cells [list $inst $::env(TOP_TRIM_PARTITION_BUFFERS)]
+    }
+  }
+}
+global_route -start_incremental
+set start [partition_mismatch $partition_insertion]
+set changed 0
+foreach round { 1 2 3 } {
+  foreach entry $branch_cells {
+    lassign $entry inst masters
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set first [[$inst getMaster] getName]
+    set best $first
+    set best_score [partition_score [partition_mismatch $partition_insertion]]
+    foreach master $masters {
+      if { $master eq $first } { continue }
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      set score [partition_score [partition_mismatch $partition_insertion]]
+      if { $score < $best_score - 0.1 && [trim_output_slew $inst] <= $::env(CLOCK_TRIM_SLEW) } {
+        set best $master
+        set best_score $score
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    $inst setDoNotTouch $touch
+    if { $best ne $first } { incr changed }
+  }
+}
+set end [partition_mismatch $partition_insertion]
+puts [format "partition branches trimmed: %d cells of %d resized, mismatch %.1f ps at slow and %.1f ps at fast before, %.1f and %.1f ps after" \
+  $changed [llength $branch_cells] {*}$start {*}$end]
+detailed_placement
+global_route -end_incremental
+estimates_from_platform
+estimate_parasitics -global_routing
 
 # Repair transitions on the global routes, then timing once more
 # The flow's timing repair comes after its transition repair, and its hold

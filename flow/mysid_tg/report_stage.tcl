@@ -11,13 +11,13 @@ set dbu [$block getDbUnitsPerMicron]
 puts "report of $stage with $::env(REPORT_PARASITICS) parasitics"
 
 # Read the parasitics
+# Estimates come from the extraction rules, as in the partitions' reports.
 # Extracted wires are read once for each corner, since a single read left
 # the fast corner's hold a few picoseconds off.
+source $::env(ESTIMATE_RULES_TCL)
+estimates_from_rules
 switch $::env(REPORT_PARASITICS) {
-  placement {
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
-  }
+  placement { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
   extraction {
     extract_parasitics -ext_model_file $::env(RCX_RULES)

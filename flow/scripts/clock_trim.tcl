@@ -14,9 +14,10 @@
 set block [ord::get_db_block]
 set ::trim_slew $::env(CLOCK_TRIM_SLEW)
 
+set ::trim_clock $::env(CLOCK_TRIM_CLOCK)
 proc trim_time { pin } {
   with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
-  if { [regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
+  if { [regexp "\\($::trim_clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late] } {
     return [expr { ($early + $late) / 2.0 }]
   }
   utl::error FLW 960 "no clock arrival at [get_full_name $pin]"
@@ -52,8 +53,22 @@ proc trim_miss { pins low high } {
   expr { max(0.0, $low - $first) + max(0.0, $last - $high) + 0.01 * abs([trim_mean $times] - ($low + $high) / 2.0) }
 }
 
+# The masters that an instance may take: the list, or on a routed
+# database only its own twin of the other threshold, whose layout and pins
+# are the same, so that no wire moves
+proc trim_masters { inst masters } {
+  if { !$::env(CLOCK_TRIM_VT_ONLY) } { return $masters }
+  set name [[$inst getMaster] getName]
+  if { [regexp {^(.*_ASAP7_75t_)([RL])$} $name -> stem flavour] } {
+    return [list $name ${stem}[expr { $flavour eq "R" ? "L" : "R" }]]
+  }
+  return [list $name]
+}
+
 # Resize an instance to the master that brings the arrivals at its pins
-# nearest the window, keeping its output edge within the slew aim
+# nearest the window, keeping its output edge within the slew aim. Only
+# the SRAMs' own buffers, which no repair may touch, are resized despite
+# their mark.
 proc trim_instance { inst masters pins low high } {
   set touch [$inst isDoNotTouch]
   $inst setDoNotTouch 0
@@ -61,7 +76,7 @@ proc trim_instance { inst masters pins low high } {
   set best_miss [trim_miss $pins $low $high]
   set start_miss $best_miss
   set best $start
-  foreach name $masters {
+  foreach name [trim_masters $inst $masters] {
     if { $name eq $start } { continue }
     set master [[ord::get_db] findMaster $name]
     if { $master eq "NULL" } { utl::error FLW 961 "no cell $name" }
@@ -82,11 +97,11 @@ proc trim_instance { inst masters pins low high } {
 set ::trim_flop_pins [dict create]
 set gate_pins [dict create]
 set leaf_pins [dict create]
-foreach inst [$block getInsts] {
+foreach pin [all_registers -clock $::trim_clock -clock_pins] {
+  set inst [$block findInst [get_full_name [get_property $pin instance]]]
   set master [[$inst getMaster] getName]
   if { ![string match SDF* $master] && ![string match DFF* $master] } { continue }
   set iterm [$inst findITerm CLK]
-  set pin [get_pins [$inst getName]/CLK]
   dict set ::trim_flop_pins [get_full_name $pin] $pin
   set net [$iterm getNet]
   set leaf 1
@@ -102,7 +117,7 @@ foreach inst [$block getInsts] {
     }
     set leaf 0
     if { [string match ICG* $driver_master] } {
-      dict lappend gate_pins [$driver getName] $pin
+      if { ![$driver isDoNotTouch] } { dict lappend gate_pins [$driver getName] $pin }
       break
     }
     set input [$driver findITerm A]
@@ -127,14 +142,19 @@ puts [format "clock trim: %d flops from %.1f to %.1f ps, mean %.1f, spread %.1f 
 set gate_masters $::env(CLOCK_TRIM_GATES)
 set leaf_masters $::env(CLOCK_TRIM_BUFFERS)
 set half [expr { $::env(CLOCK_TRIM_SPREAD) / 2.0 }]
+# On the global routes the window is centred on the mean, so that the
+# tree as a whole stays where it was built. On a routed database, where
+# each cell can only take its other threshold, it is centred between the
+# earliest and the latest flop, so that both ends move in.
 foreach round { 1 2 } {
   set changed 0
+  set middle [expr { $::env(CLOCK_TRIM_VT_ONLY) ? ($low + $high) / 2.0 : $mean }]
   foreach { kind masters groups } [list gate $gate_masters $gate_pins leaf $leaf_masters $leaf_pins] {
     dict for { name pins } $groups {
-      set low [expr { $mean - $half }]
-      set high [expr { $mean + $half }]
-      if { [trim_miss $pins $low $high] < 0.3 } { continue }
-      lassign [trim_instance [$block findInst $name] $masters $pins $low $high] from to before after
+      set window_low [expr { $middle - $half }]
+      set window_high [expr { $middle + $half }]
+      if { [trim_miss $pins $window_low $window_high] < 0.3 } { continue }
+      lassign [trim_instance [$block findInst $name] $masters $pins $window_low $window_high] from to before after
       if { $from ne $to } {
         incr changed
         puts [format "  round %d %s %s: %s to %s, %.1f to %.1f ps outside the window" $round $kind $name $from $to $before $after]
@@ -147,9 +167,11 @@ foreach round { 1 2 } {
 }
 
 # The SRAMs' last two buffers, against their launching flops
-set sram_masters $::env(SRAM_TUNE_BUFFERS)
-foreach inst [$block getInsts] {
+# A level whose blocks are hardened partitions rather than SRAMs leaves
+# them out.
+foreach inst [expr { $::env(CLOCK_TRIM_SRAMS) ? [$block getInsts] : {} }] {
   if { ![[$inst getMaster] isBlock] } { continue }
+  set sram_masters $::env(SRAM_TUNE_BUFFERS)
   set name [$inst getName]
   set clock_pin [get_pins $name/clk]
   set times {}
