@@ -129,5 +129,35 @@ FF stayed between +11.0 and +13.5 ps in every run.
 - H4: a 16 ps window resized 11 cells and left the spread on the global
   routes at 20.9 ps, since the latest leaf has no faster size. Not kept.
 
-Not run on these runs: the sign-off command, the top, and B0. Only H3's
-settings went on to the release run.
+Sign-off extraction of H3, and two more changes
+-----------------------------------------------
+
+H3's layout was built again with the release's thread count and gave the
+same database. The sign-off command's slack, placement, routing and
+power checks on it and the own checks on its extraction gave a flop
+spread of 25.1 ps at SS and 17.3 ps at FF, SRAM leads of 2.7 to 11.7 ps,
+a worst clock net of 56.3 ps (the clock pin's own net), setup +40.9 ps
+and hold +12.8 ps.
+
+Two changes followed:
+
+- The same trim runs once more on the router's extraction, with each
+  clock gate, leaf buffer and SRAM clock buffer free to take only its twin
+  of the other threshold, whose layout and pins are the same, so that no
+  wire moves. Its window is centred between the earliest and the latest
+  flop, so that both ends move in. It moved 14 leaf buffers to the regular
+  threshold and took the builder's spread on the router's extraction from
+  23.9 to 22.9 ps (sign-off: 23.5 ps at SS, 17.3 ps at FF). The latest
+  flops, behind a leaf that is already the fastest, stayed.
+- The top built on this builder missed its partition mismatch share when
+  timed flat (run record Top clock trim): without a root buffer the
+  builder's clock pin drove the long wire to its tree's first buffer, and
+  its timing view put its flops 7.7 ps later than flat timing did. A
+  low-threshold BUFx16f beside the pin took the error under 1 ps, and
+  made the builder's mean 314.1 ps at SS on the router's extraction, 12 ps
+  later than without it, where release 1.1's BUFx4 added 36 ps over the
+  bounded tree. On the router's extraction the builder's flops then spread
+  20.7 ps at SS and 16.0 ps at FF, with SRAM leads of 5.7 to 12.7 ps, setup
+  +30.7 ps and hold +13.6 ps.
+
+These are the settings of the release run.

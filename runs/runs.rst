@@ -294,6 +294,150 @@ after detailed routing, and area is the die.
      - not kept
      - 0
      - 160.8 x 204.1
+   * - mysid_builder
+     - A: gates may be copied, 60 um wires and 20 um leaf clusters in the tree (run record Builder clock branches), not kept
+     - routed, GDS (flow)
+     - +30.1
+     - 0
+     - +12.9
+     - 133 edges
+     - 0
+     - 160.8 x 204.1
+   * - mysid_builder
+     - A2: as A without the root buffer, not kept
+     - routed, GDS (flow)
+     - +38.7
+     - 0
+     - +12.0
+     - 151 edges
+     - 0
+     - 160.8 x 204.1
+   * - mysid_builder
+     - C: tree built without the data paths, not kept
+     - routed, GDS (flow)
+     - +29.1
+     - 0
+     - +11.7
+     - 109 edges
+     - 0
+     - 160.8 x 204.1
+   * - mysid_builder
+     - F1: A2 with wire estimates from the extraction rules for the tree and repair, not kept
+     - routed, GDS (flow)
+     - +23.7
+     - 0
+     - +13.1
+     - 178 edges
+     - 0
+     - 160.8 x 204.1
+   * - mysid_builder
+     - F2: F1 with the layout tool's own tree repair after the tree, not kept
+     - routed, GDS (flow)
+     - +8.6
+     - 0
+     - +12.2
+     - 150 edges
+     - 0
+     - 160.8 x 204.1
+   * - mysid_builder
+     - G1: F1 with the SRAM clock buffers sized to their aim, not kept
+     - routed, GDS (flow)
+     - +15.3
+     - 0
+     - +13.2
+     - 278 edges
+     - 0
+     - 160.8 x 204.1
+   * - mysid_builder
+     - G2: G1 with the tree built without the data paths, not kept
+     - routed, GDS (flow)
+     - +13.6
+     - 0
+     - +11.0
+     - 261 edges
+     - 0
+     - 160.8 x 204.1
+   * - mysid_builder
+     - H3: A2 with rules for the clock measurements only, SRAM clock buffers sized, clock trim on the global routes (kept)
+     - routed, GDS (flow)
+     - +35.6
+     - 0
+     - +13.5
+     - 175 edges
+     - 0
+     - 160.8 x 204.1
+   * - mysid_builder
+     - H3 with the clock trim again on its routed extraction and a BUFx16f root buffer beside the clock pin (run record Builder clock branches, kept)
+     - routed, GDS (flow)
+     - +30.7
+     - 0
+     - +13.6
+     - not read
+     - 0
+     - 160.8 x 204.1
+   * - mysid_tg
+     - T0: release 1.1 top settings on the new partitions (run record Top clock trim), not kept
+     - routed, GDS (flow)
+     - +49.1
+     - 0
+     - +12.8
+     - not read
+     - not read
+     - 437.9 x 219.0
+   * - mysid_tg
+     - T1: tree balance on estimates from the rules, clock trim on the global routes, not kept
+     - routed, GDS (flow)
+     - +68.3
+     - 0
+     - +12.9
+     - not read
+     - not read
+     - 437.9 x 219.0
+   * - mysid_tg
+     - T2: T1 with the partitions' last buffers trimmed, not kept
+     - routed, GDS (flow)
+     - +69.6
+     - 0
+     - +13.0
+     - not read
+     - not read
+     - 437.9 x 219.0
+   * - mysid_tg
+     - T3: T2 on partitions trimmed when routed, top trimmed when routed, not kept
+     - routed, GDS (flow)
+     - +35.8
+     - 0
+     - +11.9
+     - not read
+     - not read
+     - 437.9 x 219.0
+   * - mysid_tg
+     - T4: T3 with every branch cell trimmed; flat mismatch 19.4 ps at SS, not kept
+     - routed, GDS (flow)
+     - +46.3
+     - 0
+     - +11.8
+     - not read
+     - not read
+     - 437.9 x 219.0
+   * - mysid_tg
+     - R1: T4 on the builder with its root buffer (12 threads), not kept
+     - routed, GDS (flow)
+     - +53.9
+     - 0
+     - +14.2
+     - not read
+     - not read
+     - 437.9 x 219.0
+   * - mysid_tg
+     - R2: R1 with every buffer size open to the branch trim (kept)
+     - routed, GDS (flow)
+     - +57.7
+     - 0
+     - +14.1
+     - not read
+     - 0
+     - 437.9 x 219.0
 
 Sign-off runs
 -------------

@@ -1,0 +1,80 @@
+Top clock trim
+==============
+
+The builder's clock fix (run record Builder clock branches) changed the
+partitions' views, and the top was built again on them. This record
+follows the top's runs that came of it. Flow figures are from
+``flow/mysid_tg/report_stage.tcl`` on the router's extraction, where the
+partitions' means are their pins' arrivals plus the flop means of their
+timing views. Flat figures are from ``make check-clock-insertion`` with
+``CHECK_EXTRACTION=flow``, which times the partitions' own netlists and
+extraction inside the top. Sign-off figures are in the last section.
+
+Runs
+----
+
+=====  ================================================================  =================  ===============  ===============  ========  ======
+Run    Change                                                            top flops SS, FF   mismatch SS, FF  mismatch SS, FF  setup     hold
+                                                                         (flow)             (flow, views)    (flat)
+=====  ================================================================  =================  ===============  ===============  ========  ======
+T0     release 1.1 top settings on the new partitions                    33.4, 19.8         14.4, 10.7       not run          +49.1     +12.8
+T1     tree balance measured on estimates from the rules; clock trim     23.4, 17.0         14.7, 10.8       not run          +68.3     +12.9
+       of the top's gates and leaves on the global routes (18 ps window)
+T2     T1 with the partitions' last buffers trimmed on the global        23.8, 17.5         12.5, 12.1       not run          +69.6     +13.0
+       routes (8 threads)
+T3     T2 on partitions trimmed again when routed; the top's own         17.8, 13.5         14.2, 15.5       not run          +35.8     +11.9
+       trim again on its routed extraction
+T4     T3 with every cell of a partition's own branch trimmed            17.7, 13.6         9.4, 15.1        19.4, 7.6        +46.3     +11.8
+R1     T4 on a builder with a BUFx16f root buffer (12 threads)           17.8, 15.7         9.1, 15.1        9.0, 14.3        +53.9     +14.2
+R2     R1 with every buffer size open to the branch trim (kept)          17.5, 15.7         11.5, 14.2       12.5, 13.5       +57.7     +14.1
+=====  ================================================================  =================  ===============  ===============  ========  ======
+
+Setup is the top's worst slack at SS and hold its worst at FF on the
+router's extraction, in ps.
+
+- T0: the top's own flops spread 33.4 ps at SS, over their 26 ps share.
+  The balance of the register tree on the global routes, which delays
+  early groups, measured them on the platform's wire figures: their mean
+  came to 484.9 ps there, and to 452.1 ps on estimates from the rules.
+  The balance then worked on errors of the estimate.
+- T1: with the balance measured on the rules and the partitions' clock
+  trim run on the top's own register tree (each gate and leaf buffer with
+  a flop outside an 18 ps window resized; late groups too, which the
+  balance leaves alone), the spread on the global routes came to 19.7 ps
+  and after extraction to 23.4 ps.
+- T2: the last buffer of each partition's branch was trimmed on the
+  global routes against the larger of the two corners' mismatches, which
+  took them from 14.3 and 10.8 ps to 11.9 and 12.0 ps there.
+- T3: the partitions were trimmed again on their routed extraction, which
+  changed the builder's view, and the top's tree came out differently on
+  it. The top's own trim on its routed extraction (threshold twins only)
+  found nothing outside its window; the spread stayed 17.8 ps. The last
+  buffers alone could not move the mismatch (16.4 ps at SS before and
+  after on the global routes).
+- T4: with every cell of each partition's branch open to the trim, the
+  mismatch on the global routes fell to 9.9 and 13.7 ps. Flat timing then
+  showed what the views hid: the builder's flops came 7.7 ps earlier than
+  its view said at SS, so the real mismatch was 19.4 ps at SS. Without a
+  root buffer the builder's clock pin drove the long wire to its tree's
+  first buffer (its slowest clock net, 56.3 ps), and the view lumps that
+  wire's load at the pin. The engines' views were within 2.3 ps of flat.
+- R1: the builder got a root buffer beside its pin, a low-threshold
+  BUFx16f (run record Builder clock branches). Its view and flat timing
+  then agreed within 1 ps, and the flat mismatch was 9.0 and 14.3 ps.
+- R2: the branch trim took the larger of the two corners' mismatches as
+  its aim with only a tenth of their sum beside it, and every size of
+  buffer in both thresholds, since the lists of the tree stage moved a
+  branch in steps too coarse to bring the two corners level. On the
+  global routes it took the mismatch from 15.0 and 12.7 ps to 12.8 and
+  13.1 ps; flat on the router's extraction it is 12.5 and 13.5 ps. This is
+  the top that went into the release run.
+
+The mismatch cannot come much lower with these partitions. In R2 the
+builder's own flop mean falls from 314.1 ps at SS to 184.8 ps at FF
+(a ratio of 1.70), the engines' from 277.2 to 145.6 ps (1.90), and the
+top's branches to the partition pins by a ratio of about 1.65. A branch
+that brought the builder level with the engines at SS would leave it
+about 17 ps behind them at FF; set between the corners, about 10.5 ps
+each way is the least, before the engines' 2 to 3 ps among themselves.
+
+Not run on T0 to R1: the sign-off command and B0.
