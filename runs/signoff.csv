@@ -70,17 +70,17 @@ mysid_tg,synth_cells,14266
 mysid_tg,timed_endpoints,33832
 mysid_tg,wire_length_um,222937
 mysid_tg_b0,bench_mac_gbps,544.1
-mysid_tg_b0,cell_area_um2,4304.77
+mysid_tg_b0,cell_area_um2,4394.57
 mysid_tg_b0,core_area_um2,94246.1
 mysid_tg_b0,die_area_um2,95895.7
 mysid_tg_b0,eco_share,0
 mysid_tg_b0,excepted_endpoints,2200
 mysid_tg_b0,exceptions,9
-mysid_tg_b0,hold_slack_ns,0.006395
+mysid_tg_b0,hold_slack_ns,0.009085
 mysid_tg_b0,max_delays_ns,0.941
 mysid_tg_b0,period_ns,0.941
 mysid_tg_b0,power_mw,169.454
-mysid_tg_b0,setup_slack_ns,0.050854
+mysid_tg_b0,setup_slack_ns,0.056915
 mysid_tg_b0,synth_cells,14266
 mysid_tg_b0,timed_endpoints,33832
-mysid_tg_b0,wire_length_um,226402
+mysid_tg_b0,wire_length_um,222937
