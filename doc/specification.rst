@@ -1569,13 +1569,23 @@ shares are therefore taken from those measured figures, with the same
 90 ps total. The early SRAM clock eases the SRAMs' 50 ps
 hold and lengthens their read path. Clock nets keep transitions under 60 ps.
 
-Each partition's tree is built of low-threshold buffers under one BUFx4 at
-its root. The SRAMs' clock pins are taken off the clock net before the tree
+Each partition's tree has one buffer at its root beside the clock pin: a
+BUFx4 over the engine's tree of regular-threshold buffers, and a
+low-threshold BUFx16f over the builder's tree of low-threshold buffers,
+whose wires between cells are held to 60 um and leaf clusters to 20 um
+across. The SRAMs' clock pins are taken off the clock net before the tree
 is built and hung on it afterwards, each through a chain of three buffers of
 its own (beside its tap, halfway, and beside the SRAM). The tap is chosen
 among the load pins of the ungated tree by its arrival, so that the SRAM is
 clocked about 10 ps ahead of the flops that launch into it, and is chosen
-again on the delay measured. The routed partitions give:
+again on the delay measured; the middle and last buffers are then sized to
+that aim. On the global routes, and again on the routed extraction, every
+clock gate and leaf buffer with a flop outside a 20 ps window is resized to
+bring its flops into it (on the routed database only to its twin of the
+other threshold, so that no wire moves), and the SRAM buffers once more to
+their aim. Arrivals are taken as the own check takes them, the mean of
+early and late, on estimates from the extraction rules (run record Builder
+clock branches). The routed partitions give:
 
 .. list-table::
    :header-rows: 1
@@ -1586,34 +1596,38 @@ again on the delay measured. The routed partitions give:
      - builder
      - share
    * - mean insertion at SS
-     - 273.5 ps
-     - 278.5 ps
+     - 276.3 ps
+     - 313.1 ps
      - 250 to 300 ps
    * - mean insertion at FF
-     - 143.9 ps
-     - 160.2 ps
+     - 145.4 ps
+     - 184.9 ps
      -
    * - clock skew
-     - 16.8 ps
-     - 22.2 ps
+     - 18.6 ps
+     - 21.8 ps
      -
    * - flop spread at SS, FF
-     - 16.3, 16.8 ps
-     - 22.2, 17.5 ps
+     - 16.5, 18.6 ps
+     - 21.8, 15.8 ps
      - 28 ps
    * - SRAM lead at SS
-     - 13.1 to 15.6 ps
-     - -12.7 to 17.1 ps
+     - 8.3 to 11.0 ps
+     - 5.0 to 11.1 ps
      - up to 20 ps
    * - SRAM lead at FF
-     - 0.8 to 5.9 ps
-     - -9.5 to 8.3 ps
+     - -0.7 to 1.6 ps
+     - 2.6 to 9.3 ps
      - up to 20 ps
    * - worst clock transition
-     - 29.7 ps
-     - 32.7 ps
+     - 30.9 ps
+     - 28.1 ps
      - 60 ps
 
+The builder's mean insertion at SS lies 13 ps over its share since release
+1.2, which gave it a root buffer beside its clock pin so that its timing
+view agrees with flat timing (run record Builder clock branches); the total
+of 595 ps holds with the margin that the top's figures below show.
 Insertion, skew and clock transition are the sign-off command's figures
 from the release run, and flop spread and SRAM lead those of the own check
 (``make check-clock-insertion``) on the sign-off command's extraction, each
@@ -1632,7 +1646,13 @@ routing every group of the top's registers that arrives more than 10 ps
 early gets a delay buffer (run record Top closure). The register tree's
 wire between two of its cells is held to 60 um and each leaf cluster to
 20 um across, so that no inner net of the tree is slower than its
-register pins (run record Top register tree). The release run gives:
+register pins (run record Top register tree). On the global routes every
+clock gate and leaf buffer of the register tree with a flop outside an
+18 ps window is then resized, and every cell of each partition's own
+branch is resized to bring the partitions' mean insertions level at both
+corners; on the routed extraction the register tree is trimmed once more,
+each cell only to its twin of the other threshold (run record Top clock
+trim). The release run gives:
 
 .. list-table::
    :header-rows: 1

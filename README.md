@@ -23,6 +23,16 @@ table. The design is still **not signed off**, because the builder's own
 flops spread 32.8 ps at SS against their 28 ps share, and one of its SRAMs
 is clocked 22.3 ps ahead of its flops against 20 ps (see Status).
 
+Since release 1.1, the clock trees of every level are trimmed on the
+global routes and again on the routed extraction, the builder's SRAM
+clocks are sized to their aim and its tree has a fast root buffer, and the
+top's partition branches are trimmed to bring the partitions level at both
+corners (run records Builder clock branches and Top clock trim). These
+changes make release 1.2; its release run, on a clean checkout of commit
+`dadc769`, started 2026-12-21 17:01 UTC and has not finished, so every
+figure below is still release 1.1's. The recorded sign-off figures in
+`runs/signoff.csv` were renewed for the new layouts.
+
 ## Releases
 
 A tag does not always travel with the branch, so each release names the
