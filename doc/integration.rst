@@ -160,24 +160,27 @@ port registers:
      - TT
      - FF
    * - ``clk``, top registers
-     - 422 ps
-     - 308 ps
-     - 244 ps
+     - 450 ps
+     - 326 ps
+     - 256 ps
    * - ``ring_clk``, ring registers
      - 239 ps
      - 176 ps
      - 140 ps
 
-These are figures of the whole sign-off run of the A0 top, and the run
-record Timing summary gives the ``clk`` ones with their run for every
-level. B0 keeps A0's clock tree, so they hold for B0 too.
+The ``clk`` figures come from the release run of 1.2 and the run record
+Timing summary gives them with their run for every level; the
+``ring_clk`` ones are release 1.1's and were not measured again. B0 keeps
+A0's clock tree, so they hold for B0 too.
 
 Across all three levels, the project's own clock check
-(``make check-clock-insertion``) reads 506.8 ps of insertion and 70.5 ps
-of skew at SS, and 298.6 ps and 45.7 ps at FF, on the A0 layouts. It also
-finds two shares of the table missed: the partitions' mean insertions lie
-18.3 ps apart at SS against 10 ps, and the top's own flops spread 33.4 ps
-at SS against 20 ps. Both are within the 100 ps total.
+(``make check-clock-insertion``) reads 538.4 ps of insertion and 58.3 ps
+of skew at SS, and 320.6 ps and 51.0 ps at FF, on the A0 layouts of the
+release run of 1.2, and every share of the specification's skew table is
+met: the partitions' mean insertions lie 10.1 ps apart at SS and 15.6 ps
+at FF against 16 ps, the top's own flops spread 17.1 and 16.2 ps against
+26 ps, and each partition's own flops at most 21.8 and 18.6 ps against
+28 ps.
 
 Port budgets
 ============

@@ -1662,28 +1662,25 @@ trim). The release run gives:
      - top
      - limit or share
    * - clock latency of the top's own registers at SS, sign-off
-     - 461.8 ps
+     - 450.1 ps
      - 595 ps
-   * - skew among the top's own registers at SS, sign-off
-     - 19.8 ps
-     -
    * - port skew at SS, sign-off
-     - 9.2 ps
+     - 6.8 ps
      -
    * - top's own flop spread at SS, FF
-     - 19.8, 16.0 ps
+     - 17.1, 16.2 ps
      - 26 ps
    * - partitions' mean insertion apart at SS, FF
-     - 5.4, 12.0 ps
+     - 10.1, 15.6 ps
      - 16 ps
    * - latest insertion at SS, FF
-     - 543.9, 321.1 ps
+     - 538.4, 320.6 ps
      - 595 ps
    * - skew across the levels at SS, FF
-     - 54.3, 48.7 ps
+     - 58.3, 51.0 ps
      - 100 ps
    * - worst clock net at SS
-     - 51.8 ps (top), 58.1 ps (flat)
+     - 51.9 ps (top), 55.9 ps (flat)
      - 60 ps
 
 The last five rows are the own checks' on the sign-off command's

@@ -161,3 +161,31 @@ Two changes followed:
   +30.7 ps and hold +13.6 ps.
 
 These are the settings of the release run.
+
+Release run
+-----------
+
+The release run of 1.2 (commit ``dadc769``) built these settings again
+from a clean checkout, with the same databases, and ran the whole sign-off
+runs and the own checks on the sign-off command's extraction. Before and
+after, A0 (B0 gives the same clock figures, with the builder's SRAM leads
+from 5.1 ps at SS and the partition mismatch 10.0 and 15.7 ps):
+
+==============================================  ==================  ==================
+Figure (own check, sign-off extraction)         release 1.1         release 1.2
+==============================================  ==================  ==================
+builder's flop spread at SS, FF (share 28 ps)   32.8, 24.2 ps       21.8, 15.8 ps
+builder's SRAM leads at SS (share 20 ps)        up to 22.3 ps       5.0 to 11.1 ps
+builder's SRAM leads at FF                      up to 15.7 ps       2.6 to 9.3 ps
+builder's mean insertion at SS, alone           304.3 ps            313.1 ps
+partition mismatch at SS, FF (share 16 ps)      5.4, 12.0 ps        10.1, 15.6 ps
+top's own flop spread at SS, FF (share 26 ps)   19.8, 16.0 ps       17.1, 16.2 ps
+worst clock net at SS (limit 60 ps)             58.1 ps (builder)   55.9 ps (engine)
+builder's worst clock net at SS                 58.1 ps             53.5 ps
+builder setup at SS, hold at FF, sign-off       +35.5, +13.1 ps     +32.3, +13.8 ps
+==============================================  ==================  ==================
+
+Every whole run of A0 and B0 gave SIGNOFF PASS, and the summary of the
+run reads "SIGNED OFF: every step passed". The partition mismatch at FF
+has 0.4 ps left of its share; the router's extraction had put it at
+13.5 ps (run record Top clock trim).

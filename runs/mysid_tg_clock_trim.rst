@@ -78,3 +78,18 @@ about 17 ps behind them at FF; set between the corners, about 10.5 ps
 each way is the least, before the engines' 2 to 3 ps among themselves.
 
 Not run on T0 to R1: the sign-off command and B0.
+
+Release run
+-----------
+
+The release run of 1.2 (commit ``dadc769``) built R2's settings again
+from a clean checkout, with the same top database. On the sign-off
+command's extraction the own checks read, A0 at SS and FF: the top's own
+flops 17.1 and 16.2 ps (share 26 ps), the partitions' mean insertions
+10.1 and 15.6 ps apart (share 16 ps), 538.4 and 320.6 ps of latest
+insertion and 58.3 and 51.0 ps of skew across the levels, and a worst
+clock net of 51.9 ps on the top's own nets and 55.9 ps flat. B0 reads the
+same but for a mismatch of 10.0 and 15.7 ps. The top's whole runs gave
+SIGNOFF PASS with +56.9 ps of setup and +14.1 ps of hold (+9.1 ps in B0,
+against 10 ps of uncertainty). The FF mismatch came 2.1 ps above the
+router's extraction and leaves 0.4 ps of the share.

@@ -12,26 +12,16 @@ three levels: the top `mysid_tg`, four copies of the hardened engine
 
 ![Routed top level](runs/mysid_tg_route.png)
 
-Release 1.1 delivers both revisions of every level: A0, and B0, an ECO of
+Release 1.2 delivers both revisions of every level: A0, and B0, an ECO of
 the routed A0 databases that raises the hold uncertainty to 10 ps and cuts
-the data-net transition limit to 90 ps. It is tagged `v1.1`.
+the data-net transition limit to 90 ps. It is tagged `v1.2`.
 
-In the release run of 1.1 every level of both revisions gives SIGNOFF PASS
-in a whole run of the sign-off command, every clock net of every level is
-within 60 ps, and the top's own registers keep to their share of the skew
-table. The design is still **not signed off**, because the builder's own
-flops spread 32.8 ps at SS against their 28 ps share, and one of its SRAMs
-is clocked 22.3 ps ahead of its flops against 20 ps (see Status).
-
-Since release 1.1, the clock trees of every level are trimmed on the
-global routes and again on the routed extraction, the builder's SRAM
-clocks are sized to their aim and its tree has a fast root buffer, and the
-top's partition branches are trimmed to bring the partitions level at both
-corners (run records Builder clock branches and Top clock trim). These
-changes make release 1.2; its release run, on a clean checkout of commit
-`dadc769`, started 2026-12-21 17:01 UTC and has not finished, so every
-figure below is still release 1.1's. The recorded sign-off figures in
-`runs/signoff.csv` were renewed for the new layouts.
+In the release run of 1.2 every level of both revisions gives SIGNOFF PASS in a whole run of the
+sign-off command, and every own check passes, so the summary of the run
+reads "SIGNED OFF: every step passed". The design is **signed off**. The
+builder's own flops keep to their share of the skew table since this
+release, and one limit stays open in the specification: an engine with a
+sparse eligible set serves about 0.73 descriptors a cycle (see Status).
 
 ## Releases
 
@@ -40,42 +30,39 @@ commit that its figures come from.
 
 | release | figures from | tag | changes since the release before |
 |---|---|---|---|
+| 1.2 | `dadc769`, release run of 2026-12-21 17:01 UTC | `v1.2` | The builder's flops kept to their 28 ps share and its SRAMs to their 20 ps lead, which release 1.1 missed: each level's clock tree is now trimmed on the global routes and again on its routed extraction, the builder's SRAM clock buffers are sized to their aim and its tree has a fast root buffer beside its clock pin, and the builder's tree holds its wires and leaf clusters as the top's does (run record Builder clock branches). The top's register tree is trimmed the same way, and its partition branches are trimmed to bring the partitions level at both corners (run record Top clock trim). The flow's stage reports take their wire estimates from the extraction rules, list every clock branch, and say whether the shares are met. The top's routed repair moved into `tools/`. |
 | 1.1 | `8c80158`, release run of 2026-12-21 11:36 UTC | `v1.1` | The top's register tree holds its wires between cells to 60 um and its leaf clusters to 20 um across (run record Top register tree). The builder's MAC output registers stand next to their pins, with a lane for the port buffers, and the MAC outputs are budgeted at 500 ps with the builder's clock lag (run record MAC output margin). An own check of every clock net at 60 ps. Better tests or written arguments for every surviving mutant. `make signoff` in lanes of pinned threads, with the peak memory of every step and the pictures drawn as a step of their own. |
 | 1.0 | `919a239`, release run of 2026-12-21 00:15 UTC | `v1.0` at `31bcda7` | First release of A0 and B0 of every level. |
 
-Release 1.0 stays buildable at its commit.
+Releases 1.0 and 1.1 stay buildable at their commits.
 
 ## Release run
 
-`make signoff` ran on a clean checkout of commit `8c80158` with an empty
-build folder, started 2026-12-21 11:36 UTC, with no step run by hand. It
-took 2 h 18 min on this 15-core machine, against 3 h 17 min for the
-release run of 1.0 here. The release run of 1.0 took 1.5 times as long on
-another, slower machine, which scales this run to about 3 h 25 min there. The six whole runs took 722 s
-(engine), 1,656 s (builder), 5,038 s (top), 832 s, 1,437 s and 4,177 s
-(B0), and the top's A0 and B0 runs overlapped for 67 minutes. The largest
-step peaks were 17.8 GB (builder B0), 15.0 GB (top B0), 14.9 GB (builder A0),
-14.5 GB (top A0) and 7.1 GB (engine B0). `runs/signoff/` holds
-excerpts of each whole run and the summary of every step, `runs/signoff.csv`
-the recorded figures, and `runs/timing_summary.rst` the timing per level,
-revision, mode and corner. The pictures in `runs/` were drawn from the
-layouts of this run.
+`make signoff` ran on a clean checkout of commit `dadc769` with an empty
+build folder, started 2026-12-21 17:01 UTC, with no step run by hand. It
+took 2 h 52 min (17:01 to 19:53 UTC) on a 15-core, 48 GB machine that replaced the one of
+releases 1.0 and 1.1, so its times do not compare with theirs. The six
+whole runs took 996 s (engine), 1,967 s (builder), 6,420 s (top), 1,007 s,
+1,855 s and 5,171 s (B0), and the top's A0 and B0 runs overlapped for
+81 minutes. The largest step peaks were 18.1 GB (builder B0), 16.0 GB (builder A0), 16.0 GB (top B0),
+14.1 GB (top A0) and 6.3 GB (engine A0).
+`runs/signoff/` holds excerpts of each whole run and the summary of every
+step, `runs/signoff.csv` the recorded figures, and `runs/timing_summary.rst`
+the timing per level, revision, mode and corner. The pictures in `runs/`
+were drawn from the layouts of this run.
 
-The summary reads "NOT SIGNED OFF: 4 failed, 0 open". The failed steps
-are the builder's own clock-tree check and the flat one of the top, each
-in A0 and B0, which judge the builder's flop spread and SRAM lead at SS
-(see Status).
+The summary reads "SIGNED OFF: every step passed".
 
-A first start of this run, at commit `e5f5872`, was stopped after 32
-minutes. The builder's and the top's figures had moved beyond the 2% that
-the record check allows, so the figures of the checks that give them were
-renewed first (commit `8c80158`). The top's power was left as recorded,
-because a run of the top's checks alone reads no partition power, and the
-whole run then passed its record check.
+Before this run, the figures of `runs/signoff.csv` were renewed with the
+sign-off command's `--record` on the same layouts (built apart with the
+same settings, and the same databases came out again here), from its placement, routing, parasitics, slack and power checks
+for the partitions and without power for the top, since a run of the
+top's checks alone reads no partition power. The top's recorded power is
+release 1.1's, and the record check of this run took it within 2%.
 
 ## Targets and results
 
-Every figure comes from the release run of 1.1. Figures that rest on the
+Every figure comes from the release run of 1.2. Figures that rest on the
 SRAMs' typical-only model (every path through an SRAM and every power
 figure) are estimates.
 
@@ -84,25 +71,25 @@ A0:
 | target | limit | engine | builder | top | run |
 |---|---|---|---|---|---|
 | whole sign-off run | SIGNOFF PASS | PASS | PASS | PASS | `runs/signoff/` |
-| setup slack at SS | at least 0 | +41.3 ps | +35.5 ps | +50.9 ps | whole runs |
-| hold slack at FF, 5 ps uncertainty | at least 0 | +10.8 ps | +13.1 ps | +11.4 ps | whole runs |
-| flat timing across the levels | at least 0 | | | +35.5 ps setup at SS, +10.8 ps hold at FF | `make check-flat-timing` |
-| data transition | 120 ps (90 ps on SRAM inputs and partition ports) | 81.6 ps | 93.2 ps | 75.5 ps | whole runs, `make check-b0-counts` |
-| clock transition at the registers | 60 ps | 29.7 ps | 32.4 ps | 33.3 ps | whole runs |
-| clock transition on every clock net | 60 ps | 55.7 ps | 58.1 ps | 51.8 ps on its own nets, 58.1 ps flat through the partitions | `make check-clock-nets` |
-| insertion, top `clk` pin to every flop and SRAM | at most 595 ps | | | 543.9 ps SS, 321.1 ps FF | `make check-clock-insertion` |
-| skew across all levels | at most 100 ps | | | 54.3 ps SS, 48.7 ps FF | `make check-clock-insertion` |
-| skew shares: own flops of a partition, partition mismatch, top's own flops | 28, 16, 26 ps | 16.3 ps SS, 16.8 ps FF | 32.8 ps SS (open), 24.2 ps FF | 5.4, 19.8 ps SS; 12.0, 16.0 ps FF | `make check-clock-insertion` |
-| SRAM clock lead over its flops | at most 20 ps | 15.6 ps | 22.3 ps SS (open), 15.7 ps FF | | `make check-clock-insertion` |
-| hold buffers | under 8% of cell area | 3.0% | 2.1% | 2.1% | `make check-cell-mix` |
+| setup slack at SS | at least 0 | +43.3 ps | +32.3 ps | +56.9 ps | whole runs |
+| hold slack at FF, 5 ps uncertainty | at least 0 | +10.6 ps | +13.8 ps | +14.1 ps | whole runs |
+| flat timing across the levels | at least 0 | | | +34.1 ps setup at SS, +10.6 ps hold at FF | `make check-flat-timing` |
+| data transition | 120 ps (90 ps on SRAM inputs and partition ports) | 92.5 ps | 93.7 ps | 76.8 ps | whole runs, `make check-b0-counts` |
+| clock transition at the registers | 60 ps | 30.9 ps | 28.1 ps | 30.2 ps | whole runs |
+| clock transition on every clock net | 60 ps | 55.9 ps | 53.5 ps | 51.9 ps on its own nets, 55.9 ps flat through the partitions | `make check-clock-nets` |
+| insertion, top `clk` pin to every flop and SRAM | at most 595 ps | | | 538.4 ps SS, 320.6 ps FF | `make check-clock-insertion` |
+| skew across all levels | at most 100 ps | | | 58.3 ps SS, 51.0 ps FF | `make check-clock-insertion` |
+| skew shares: own flops of a partition, partition mismatch, top's own flops | 28, 16, 26 ps | 16.5 ps SS, 18.6 ps FF | 21.8 ps SS, 15.8 ps FF | 10.1, 17.1 ps SS; 15.6, 16.2 ps FF | `make check-clock-insertion` |
+| SRAM clock lead over its flops | at most 20 ps | 8.3 to 11.0 ps SS, -0.7 to 1.6 ps FF | 5.0 to 11.1 ps SS, 2.6 to 9.3 ps FF | | `make check-clock-insertion` |
+| hold buffers | under 8% of cell area | 3.5% | 2.5% | 3.1% | `make check-cell-mix` |
 | SLVT cells | at most 25% | 0% | 0% | 0% | `make check-cell-mix` |
 | utilization after placement | 54% engine, 46% builder, within 3 points | 51.9% | 45.9% | | `make check-utilization` |
-| static IR drop | 1% partitions, 2% top | 0.71% | 0.47% | 1.77% | whole runs |
+| static IR drop | 1% partitions, 2% top | 0.72% | 0.49% | 1.78% | whole runs |
 | DRC and LVS | clean | clean | clean | clean | whole runs |
-| power at the workload (estimate) | | 28.1 mW | 51.9 mW | 169.2 mW | whole runs |
+| power at the workload (estimate) | | 28.1 mW | 52.5 mW | 170.1 mW | whole runs |
 | MAC throughput, 64-byte frames | at least 544 Gb/s | | | 544.1 Gb/s | top bench `+test=workload` |
 | descriptor accepted to first beat | at most 16 cycles | | 11 cycles | | builder bench `+test=latency` |
-| synthesized cells (ceiling) | 25,240 / 44,000 / 20,000 | 12,620 | 38,834 | 14,266 | whole runs |
+| synthesized cells (ceiling) | 25,240 / 44,000 / 20,000 | 12,620 | 38,834 | 14,220 | whole runs |
 | die | outline goal within 1% | 123.066 x 92 um | 160.758 x 204.12 um | 437.94 x 218.97 um | whole runs |
 
 B0, with hold uncertainty 10 ps and 90 ps on data nets:
@@ -110,15 +97,15 @@ B0, with hold uncertainty 10 ps and 90 ps on data nets:
 | target | limit | engine | builder | top | run |
 |---|---|---|---|---|---|
 | whole sign-off run, with the frozen check | SIGNOFF PASS | PASS | PASS | PASS | `runs/signoff/` |
-| instances changed by the ECO | at most 3% | 1 of 17,571, 0.006% | 28 (19 added, 9 resized), 0.05% | none, 0% | whole runs, frozen and goals |
-| setup slack at SS | at least 0 | +41.3 ps | +35.0 ps | +50.9 ps | whole runs |
-| hold slack at FF, 10 ps uncertainty | at least 0 | +6.2 ps | +8.1 ps | +6.4 ps | whole runs |
-| data transition | 90 ps | 81.6 ps | 83.7 ps | 75.5 ps | `make check-b0-counts REVISION=b0` |
-| clock transition on every clock net | 60 ps | 55.7 ps | 58.1 ps | 51.8 ps on its own nets, 58.1 ps flat through the partitions | `make check-clock-nets REVISION=b0` |
-| flat timing across the levels, 10 ps hold uncertainty | at least 0 | | | +35.4 ps setup at SS, +6.2 ps hold at FF | `make check-flat-timing REVISION=b0` |
-| hold buffers | under 10% of cell area | 3.0% | 2.1% | 2.1% | `make check-cell-mix REVISION=b0` |
-| insertion and skew | 595 ps, 100 ps | | | 544.1 ps and 54.4 ps at SS, 321.1 ps and 48.7 ps at FF | `make check-clock-insertion REVISION=b0` |
-| skew shares | 28, 16, 26 ps | met | 33.0 ps SS (open), SRAM lead 21.7 ps SS (open) | 5.4, 19.8 ps SS; 12.0, 16.0 ps FF | `make check-clock-insertion REVISION=b0` |
+| instances changed by the ECO | at most 3% | 2 (1 added, 1 resized), 0.01% | 34 (13 added, 20 resized, 1 moved), 0.06% | none, 0% | whole runs, frozen and goals |
+| setup slack at SS | at least 0 | +43.3 ps | +30.8 ps | +56.9 ps | whole runs |
+| hold slack at FF, 10 ps uncertainty | at least 0 | +5.8 ps | +8.8 ps | +9.1 ps | whole runs |
+| data transition | 90 ps | 74.8 ps | 83.0 ps | 76.8 ps | `make check-b0-counts REVISION=b0` |
+| clock transition on every clock net | 60 ps | 55.9 ps | 53.5 ps | 51.9 ps on its own nets, 55.9 ps flat through the partitions | `make check-clock-nets REVISION=b0` |
+| flat timing across the levels, 10 ps hold uncertainty | at least 0 | | | +34.1 ps setup at SS, +5.8 ps hold at FF | `make check-flat-timing REVISION=b0` |
+| hold buffers | under 10% of cell area | 3.5% | 2.5% | 3.1% | `make check-cell-mix REVISION=b0` |
+| insertion and skew | 595 ps, 100 ps | | | 538.4 ps and 58.3 ps at SS, 320.6 ps and 51.0 ps at FF | `make check-clock-insertion REVISION=b0` |
+| skew shares | 28, 16, 26 ps | met | met; SRAM leads 5.1 to 11.1 ps SS | 10.0, 17.1 ps SS; 15.7, 16.2 ps FF | `make check-clock-insertion REVISION=b0` |
 | macro places and power grid against A0 | unchanged | unchanged | unchanged | unchanged | `make check-frozen-b0` |
 
 `CONNECTIONS` stays at 1,024: the engine synthesizes to about 12,600 cells
@@ -160,7 +147,29 @@ Closed:
   `make fault-timing-summary`).
 - Hand-off views of every level and revision (`make handoff`) and the
   timing summary (`make timing-summary`).
-- CI (`.ci/run`, which runs `make ci`) took 5 min 30 s on a clean clone at commit `057ae9c`, the release content.
+- CI (`.ci/run`, which runs `make ci`) took 6 min 23 s on a clean clone at commit `78e934c`, whose checks the release content shares.
+
+Closed in release 1.2:
+
+- The builder's own flops keep to their 28 ps share (21.8 ps at SS and
+  15.8 ps at FF, against 32.8 and 24.2 ps in release 1.1) and its SRAMs to
+  their 20 ps lead (at most 11.1 ps, against 22.3 ps), in A0 and B0. The
+  cause was a tree balanced on placement estimates, whose gated branches
+  came apart by up to 15 ps once extracted, and SRAM taps that landed up
+  to 17 ps from their aim. Each level's clock gates and leaf buffers are
+  now trimmed on global-route estimates from the extraction rules and
+  again on the routed extraction, and the SRAM clock buffers are sized to
+  their aim (run record Builder clock branches).
+- The builder's tree has a low-threshold root buffer beside its clock pin,
+  so that its timing view agrees with flat timing; without it the top
+  balanced to a view 7.7 ps off and missed its partition mismatch (run
+  record Top clock trim). The top's partition branches are trimmed on the
+  global routes to bring the partitions level at both corners.
+- The flow's stage reports take their wire estimates from the extraction
+  rules, list every clock branch with its flops' range, and say whether
+  the shares are met at that stage. The record of release 1.1 wrongly said
+  that the report judged late arrivals alone; it took the mean of early
+  and late, and the estimates were what was off.
 
 Closed in release 1.1:
 
@@ -173,27 +182,32 @@ Closed in release 1.1:
   register tree).
 - The MAC output margin: the builder's output registers now stand next to
   their pins, and the builder's own budget covers the top's wire and its
-  clock lag. The top's worst setup rose from +6.1 ps to +50.9 ps, and its
-  worst MAC path is now `mac_ready` at +54.4 ps (run record MAC output
-  margin). The budget of every interface of
-  the top is in the specification, section Interface budgets.
+  clock lag (run record MAC output margin). The budget of every interface
+  of the top is in the specification, section Interface budgets.
 - Every mutant that survived the release run of 1.0 has a better test or
   a written argument in the specification. The engine's `command_wait`
   run checks the bound on a passed-over connection's wait and catches
   engine mutant 22.
 
-Open (each stands in `signoff/pending` with its figure):
+Open:
 
-- The builder's own flops spread 32.8 ps at SS against their 28 ps share,
-  and `u_buffer1` is clocked 22.3 ps ahead of its flops against 20 ps
-  (33.0 ps and 21.7 ps in B0). Both are met at FF. This came with the MAC
-  output strip. A tighter skew bound on the builder's tree met both, but
-  made the builder 20 ps later than the engines at the top (run record
-  Builder flop spread).
 - An engine with a sparse eligible set whose banks repeat with period three
   gets about 0.73 descriptors a cycle. The specification states the limit;
   the fix, which lets the first picker stage hand the second a second
   group, is a functional change for the next job.
+
+Weaknesses, each met but with little room:
+
+- The partitions' mean insertions lie 15.6 ps apart at FF against their
+  16 ps share. The builder's insertion shrinks less from SS to FF than the
+  engines' (a ratio of 1.70 against 1.90), so no branch of the top brings
+  it level at both corners; the best lies near 10 ps each way (run record
+  Top clock trim). The router's extraction gave 13.5 ps where sign-off's
+  gave 15.6 ps.
+- The builder's mean insertion at SS is 313.1 ps, 13 ps over its 250 to
+  300 ps share of the insertion, since its root buffer; the total across
+  the levels is 538.4 ps against 595 ps.
+- The flat own checks of the top take 4 to 13 minutes each in the timer.
 
 ## Using the repository
 
