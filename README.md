@@ -196,17 +196,19 @@ Open:
   the fix, which lets the first picker stage hand the second a second
   group, is a functional change for the next job.
 
-Weaknesses, each met but with little room:
+Weaknesses:
 
-- The partitions' mean insertions lie 15.6 ps apart at FF against their
-  16 ps share. The builder's insertion shrinks less from SS to FF than the
+- Met with little room: the partitions' mean insertions lie 15.6 ps apart
+  at FF against their 16 ps share. The builder's insertion shrinks less from SS to FF than the
   engines' (a ratio of 1.70 against 1.90), so no branch of the top brings
   it level at both corners; the best lies near 10 ps each way (run record
   Top clock trim). The router's extraction gave 13.5 ps where sign-off's
   gave 15.6 ps.
-- The builder's mean insertion at SS is 313.1 ps, 13 ps over its 250 to
-  300 ps share of the insertion, since its root buffer; the total across
-  the levels is 538.4 ps against 595 ps.
+- Not met: the builder's mean insertion at SS is 313.1 ps, 13 ps over
+  its 250 to 300 ps share of the insertion (a share that the
+  specification's clock tree section sets, not a limit of the sign-off
+  command or the own checks), since its root buffer; the total across the
+  levels is 538.4 ps against the 595 ps limit.
 - The flat own checks of the top take 4 to 13 minutes each in the timer.
 
 ## Using the repository
