@@ -41,19 +41,20 @@ CTS_SCRIPTS = flow/partition_route.mk flow/scripts/cts_prepare.tcl flow/scripts/
 FINAL_SCRIPTS = flow/scripts/report_stage.tcl
 
 define partition_rules
+$(1)_DESIGN ?= $(1)
 $(1)_RTL ?= $$(call design_files,$(1))
-$(1)_SDC ?= constraints/$(1).sdc
-$(1)_RESULTS = build/$(1)/results/asap7/$(1)/base
-$(1)_REPORTS = build/$(1)/reports/asap7/$(1)/base
+$(1)_SDC ?= constraints/$$($(1)_DESIGN).sdc
+$(1)_RESULTS = build/$(1)/results/asap7/$$($(1)_DESIGN)/base
+$(1)_REPORTS = build/$(1)/reports/asap7/$$($(1)_DESIGN)/base
 # The routed database and its extracted parasitics, for the views of the top
 $(1)_FINAL_DB = $$($(1)_RESULTS)/6_final.odb
 $(1)_FINAL_SPEF = $$($(1)_RESULTS)/6_final.spef
-$(1)_MACRO_LIBS = $$(foreach macro,$$(MACROS_$(1)),$$(MACRO_LIB_DIR)/$$(macro).lib)
+$(1)_MACRO_LIBS = $$(foreach macro,$$(MACROS_$$($(1)_DESIGN)),$$(MACRO_LIB_DIR)/$$(macro).lib)
 $(1)_ORFS = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$(CURDIR)/build/$(1) \
+  DESIGN_CONFIG=$$(CURDIR)/flow/$$($(1)_DESIGN)/config.mk WORK_HOME=$$(CURDIR)/build/$(1) \
   SDC_FILE=$$(abspath $$($(1)_SDC)) SDC_MODE=flow MACRO_LIB_DIR=$$(abspath $$(MACRO_LIB_DIR)) \
   NUM_CORES=$$(FLOW_THREADS) OPENROAD_EXE=$$(LAYOUT_EXE) \
-  PARTITION_SDC=$$(abspath $$($(1)_SDC)) $$(call layout_flow_settings,$(1))
+  PARTITION_SDC=$$(abspath $$($(1)_SDC)) $$(call layout_flow_settings,$$($(1)_DESIGN))$$(if $$($(1)_FLOW_SETTINGS), $$($(1)_FLOW_SETTINGS))
 $(1)_REPORT = $$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/report_stage.tcl \
   CLOCK_SPREAD_SHARE=$$(CHECK_PARTITION_SPREAD_PS) SRAM_LEAD_SHARE=$$(CHECK_SRAM_LEAD_PS)
 
@@ -71,16 +72,16 @@ final-$(1): build/$(1)/final.done
 
 # Synthesis
 build/$(1)/synth.key: $$($(1)_MACRO_LIBS) FORCE
-	$$(call content_key,$$($(1)_RTL) $$($(1)_SDC) $$($(1)_MACRO_LIBS) tools/synth.tcl tools/tools.mk,$$(MACROS_$(1)))
+	$$(call content_key,$$($(1)_RTL) $$($(1)_SDC) $$($(1)_MACRO_LIBS) tools/synth.tcl tools/tools.mk,$$(MACROS_$$($(1)_DESIGN)))
 
 build/$(1)/synth.v: export SDC_MODE = flow
 build/$(1)/synth.v: build/$(1)/synth.key
 	@echo "synthesis of $(1)"
-	$$(call run_synthesis,$(1),$$($(1)_SDC),build/$(1),$$(MACROS_$(1)),$$($(1)_RTL),$$($(1)_MACRO_LIBS))
+	$$(call run_synthesis,$$($(1)_DESIGN),$$($(1)_SDC),build/$(1),$$(MACROS_$$($(1)_DESIGN)),$$($(1)_RTL),$$($(1)_MACRO_LIBS))
 
 # Floorplan, macros, taps, grid and scan swap
 build/$(1)/floorplan.key: build/$(1)/synth.v FORCE
-	$$(call content_key,build/$(1)/synth.v $$($(1)_SDC) $$($(1)_MACRO_LIBS) flow/partition.mk $$(wildcard flow/$(1)/*) $$(FLOOR_SCRIPTS))
+	$$(call content_key,build/$(1)/synth.v $$($(1)_SDC) $$($(1)_MACRO_LIBS) flow/partition.mk $$(wildcard flow/$$($(1)_DESIGN)/*) $$(FLOOR_SCRIPTS))
 
 build/$(1)/floorplan.done: build/$(1)/floorplan.key
 	@echo "floorplan of $(1)"
@@ -118,13 +119,13 @@ build/$(1)/report.done: build/$(1)/place.done flow/scripts/report_place.tcl
 
 # Clock tree, SRAM clocks and repair at both corners
 build/$(1)/cts.key: build/$(1)/place.done FORCE
-	$$(call content_key,build/$(1)/place.key $$(CTS_SCRIPTS),$$(call layout_flow_settings,$(1)))
+	$$(call content_key,build/$(1)/place.key $$(CTS_SCRIPTS),$$(call layout_flow_settings,$$($(1)_DESIGN))$$(if $$($(1)_FLOW_SETTINGS), $$($(1)_FLOW_SETTINGS)))
 
 build/$(1)/cts.done: build/$(1)/cts.key
 	@echo "clock tree of $(1)"
 	$$($(1)_ORFS) do-4_1_cts do-4_cts
 	$$($(1)_REPORT) RUN_LOG_NAME_STEM=4_report REPORT_DB=4_cts.odb REPORT_PARASITICS=placement
-	@sed -n '/^setup, slow corner/,$$$$p' build/$(1)/logs/asap7/$(1)/base/4_report.log | grep -vE '^\[|^ *$$$$'
+	@sed -n '/^setup, slow corner/,$$$$p' build/$(1)/logs/asap7/$$($(1)_DESIGN)/base/4_report.log | grep -vE '^\[|^ *$$$$'
 	touch $$@
 
 # Global route with repair at both corners
@@ -135,7 +136,7 @@ build/$(1)/grt.done: build/$(1)/grt.key
 	@echo "global route of $(1)"
 	$$($(1)_ORFS) do-5_1_grt
 	$$($(1)_REPORT) RUN_LOG_NAME_STEM=5_report REPORT_DB=5_1_grt.odb REPORT_PARASITICS=global_routing
-	@sed -n '/^setup, slow corner/,$$$$p' build/$(1)/logs/asap7/$(1)/base/5_report.log | grep -vE '^\[|^ *$$$$'
+	@sed -n '/^setup, slow corner/,$$$$p' build/$(1)/logs/asap7/$$($(1)_DESIGN)/base/5_report.log | grep -vE '^\[|^ *$$$$'
 	touch $$@
 
 # Detailed route and filler cells
@@ -155,7 +156,7 @@ build/$(1)/final.done: build/$(1)/final.key
 	@echo "final database and GDS of $(1)"
 	$$($(1)_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$$($(1)_REPORT) RUN_LOG_NAME_STEM=6_report_route REPORT_DB=6_final.odb REPORT_PARASITICS=extraction
-	@sed -n '/^setup, slow corner/,$$$$p' build/$(1)/logs/asap7/$(1)/base/6_report_route.log | grep -vE '^\[|^ *$$$$'
+	@sed -n '/^setup, slow corner/,$$$$p' build/$(1)/logs/asap7/$$($(1)_DESIGN)/base/6_report_route.log | grep -vE '^\[|^ *$$$$'
 	touch $$@
 
 clean-$(1):

@@ -227,7 +227,8 @@ estimates_from_platform
 # Delay the tree at its root
 # A tree that comes out under the partition's share of the insertion delay
 # gets buffers between the clock port and its root.
-set root_buffer [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)]
+# A list names one master for each buffer, the one beside the tree first.
+set root_masters $::env(CLOCK_ROOT_BUFFER)
 set root_buffers {}
 foreach source [get_property [all_clocks] sources] {
   set port [$block findBTerm [get_full_name $source]]
@@ -239,7 +240,8 @@ foreach source [get_property [all_clocks] sources] {
   set place_y [expr { min(max($port_y, [$core yMin] + $margin), [$core yMax] - $margin) }]
   for { set index 0 } { $index < $::env(CLOCK_ROOT_BUFFERS) } { incr index } {
     set name [$root getName]_root_$index
-    set buffer [odb::dbInst_create $block $root_buffer ${name}_buffer]
+    set master [lindex $root_masters [expr { min($index, [llength $root_masters] - 1) }]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     foreach iterm [$root getITerms] {
