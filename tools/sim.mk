@@ -6,9 +6,9 @@ LAYOUT_EXE ?= $(shell command -v laypnr)
 PYTHON ?= python3
 
 # Revision of the netlists
-# B0 reads build/NAME_b0 and writes to build/dft_b0.
+# B0 reads build/NAME_b0 and writes to build/dft_b0, and C0 likewise.
 REVISION ?= a0
-DFT_SUFFIX = $(if $(filter b0,$(REVISION)),_b0)
+DFT_SUFFIX = $(if $(filter b0 c0,$(REVISION)),_$(REVISION))
 DFT_DIR = build/dft$(DFT_SUFFIX)
 DFT_LEVELS = mysid_engine mysid_builder mysid_tg
 DFT_CELLS = $(DFT_DIR)/cells/asap7.v
