@@ -9,9 +9,12 @@ CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
 # Revisions
 # A B0 level carries the suffix _b0 in its target, build and sign-off folder
 # names (build/mysid_engine_b0, build/signoff/mysid_engine_b0), and its
-# checks write to build/checks_b0.
-CHECK_REVISIONS = a0 b0
-revision_suffix = $(if $(filter b0,$(1)),_b0)
+# checks write to build/checks_b0, and C0 likewise. C0 keeps the builder's
+# B0 layout, so its own checks run on the engine and the top.
+CHECK_REVISIONS = a0 b0 c0
+revision_suffix = $(if $(filter b0 c0,$(1)),_$(1))
+CHECK_LEVELS_c0 = mysid_engine mysid_tg
+check_levels = $(or $(CHECK_LEVELS_$(1)),$(CHECK_LEVELS))
 check_dir = build/checks$(call revision_suffix,$(1))
 check_results = build/$(1)$(call revision_suffix,$(2))/results/asap7/$(1)/base
 CHECKS_DIR = $(call check_dir,$(REVISION))
@@ -56,13 +59,17 @@ CHECK_HOLD_AREA_a0 = 0.08
 CHECK_HOLD_AREA_b0 = 0.10
 CHECK_HOLD_UNCERTAINTY_PS_a0 = 5
 CHECK_HOLD_UNCERTAINTY_PS_b0 = 10
+CHECK_HOLD_AREA_c0 = $(CHECK_HOLD_AREA_b0)
+CHECK_HOLD_UNCERTAINTY_PS_c0 = $(CHECK_HOLD_UNCERTAINTY_PS_b0)
 CHECK_DATA_SLEW_PS_a0 = 120
 CHECK_DATA_SLEW_PS_b0 = 90
+CHECK_DATA_SLEW_PS_c0 = $(CHECK_DATA_SLEW_PS_b0)
 
 # Constraints of each revision
 # B0 reads the level's own SDC and then its overlay, which the Makefile names.
 check_sdc_a0 = constraints/$(1).sdc
 check_sdc_b0 = constraints/$(1).sdc $(B0_SDC_OVERLAY_$(1))
+check_sdc_c0 = $(check_sdc_b0)
 
 # The specification gives no window for utilization, so the floorplan
 # check's 3 points are used.
@@ -134,7 +141,7 @@ check-cell-mix-$(1)$(call revision_suffix,$(2)):
 
 check-utilization-$(1)$(call revision_suffix,$(2)):
 	@echo "utilization of $(1) ($(2)) after placement and repair, and routed"
-	@$$(PYTHON) scripts/utilization.py --placed $(call check_results,$(1),a0)/3_place.def \
+	@$$(PYTHON) scripts/utilization.py --placed $(call check_results,$(1),$(if $(filter b0,$(2)),a0,$(2)))/3_place.def \
 	  --routed $(call check_results,$(1),$(2))/6_final.def $$(call check_lefs,$(1),$(2)) \
 	  --target $$(CHECK_UTILIZATION_$(1)) --tolerance $(CHECK_UTILIZATION_TOLERANCE)
 endef
@@ -142,7 +149,7 @@ endef
 $(foreach revision,$(CHECK_REVISIONS),$(foreach level,$(CHECK_LEVELS),$(eval $(call layout_rules,$(level),$(revision)))))
 
 # Check groups of one revision
-check_names = $(foreach level,$(1),$(level)$(call revision_suffix,$(REVISION)))
+check_names = $(foreach level,$(filter $(call check_levels,$(REVISION)),$(1)),$(level)$(call revision_suffix,$(REVISION)))
 check-flat-timing: $(foreach name,$(call check_names,$(CHECK_LEVELS)),$(foreach corner,$(CHECK_CORNERS),check-flat-timing-$(name)-$(corner)))
 check-clock-insertion: $(foreach name,$(call check_names,$(CHECK_LEVELS)),$(foreach corner,$(CHECK_CORNERS),check-clock-insertion-$(name)-$(corner)))
 check-clock-nets: $(foreach name,$(call check_names,$(CHECK_LEVELS)),check-clock-nets-$(name)-slow)
@@ -151,10 +158,10 @@ check-cell-mix: $(foreach name,$(call check_names,$(CHECK_LEVELS)),check-cell-mi
 check-utilization: $(foreach name,$(call check_names,$(CHECK_PARTITIONS)),check-utilization-$(name))
 
 # Names of every own check of a revision, for the sign-off summary
-own_check_targets = $(foreach level,$(CHECK_LEVELS),$(foreach check,flat-timing clock-insertion b0-counts, \
+own_check_targets = $(foreach level,$(call check_levels,$(1)),$(foreach check,flat-timing clock-insertion b0-counts, \
     $(foreach corner,$(CHECK_CORNERS),check-$(check)-$(level)$(call revision_suffix,$(1))-$(corner))) \
   check-clock-nets-$(level)$(call revision_suffix,$(1))-slow check-cell-mix-$(level)$(call revision_suffix,$(1))) \
-  $(foreach level,$(CHECK_PARTITIONS),check-utilization-$(level)$(call revision_suffix,$(1)))
+  $(foreach level,$(filter $(call check_levels,$(1)),$(CHECK_PARTITIONS)),check-utilization-$(level)$(call revision_suffix,$(1)))
 
 # Show that every check fails on a bad input
 # Each command below must fail, and the target passes only if all do. The

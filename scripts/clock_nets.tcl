@@ -46,6 +46,21 @@ set holders [dict create]
 foreach record $nets {
   dict lappend holders [holder_of [dict get $record net]] $record
 }
+
+# Count each level's clock cells by threshold
+# The trims swap cells between thresholds, which track differently from
+# SS to FF, so the mix is shown beside the transitions.
+dict for { holder records } $holders {
+  set flavours [dict create R 0 L 0 SL 0]
+  foreach record $records {
+    if { [regexp {_ASAP7_75t_(SL|R|L)$} [dict get $record cell] -> flavour] } {
+      dict incr flavours $flavour
+    }
+  }
+  set level [expr { $holder eq $top || ![dict size $parts] ? $top : "$holder, [dict get $parts $holder]" }]
+  puts [format "clock cells of %s by threshold: %d regular, %d low, %d super-low" $level {*}[dict values $flavours]]
+}
+
 set over_total 0
 dict for { holder records } $holders {
   set over 0
