@@ -6,8 +6,8 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and reviewed again after the first changes to
 its architecture. Rows R1 to R10 come from the first review and S1 to S6
 from the second. Each was shown by a concrete case and fixed in the plan
-and then in the RTL. S7 was found by measurement after the RTL was written
-and has no fix built. The last column names the testbench run (bench and
+and then in the RTL. S7 was found by measurement after the RTL was written.
+A0 and B0 keep it as a stated limit, and revision C0 fixes it. The last column names the testbench run (bench and
 ``+test`` name), the model run or the layout report that covers the
 finding. Every bench run named here passes on the RTL, as the Mysid-TG
 specification gives in its section Verification. The model runs with every
@@ -167,4 +167,99 @@ its whole sign-off run is recorded in ``runs/signoff/mysid_tg.txt``.
        spreads connection ids over all four banks, and four engines
        together still fill the link. A fix in which P1 hands P2 a second
        group (about 800 cells) stays open.
-     - the engine's RTL bring-up measurement, no bench run yet
+     - the engine's RTL bring-up measurement in A0 and B0, and the C0
+       bench's ``rates`` run (``sparse_descriptors_per_cycle``) for the fix
+       built in revision C0
+
+Revision C0
+===========
+
+Revision C0 fixes S7: P1 hands P2 a second group ahead, and P2 picks from
+it when the first group ahead holds only a masked bit. The change was
+reviewed by working cases through it by hand before it was built. Rows C1
+to C5 come from that review. C6 was found while the rule was written into
+the Mysid-TG specification, section Revision C0, and C7 by a probe with
+fixed random eligible sets after the first C0 picker was built. The C0
+bench runs named here are those of the C0 engine bench, the released engine
+bench with the C0 patch applied, and every one passes on the C0 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Eligible 0, 5 and 10 in group 0 (banks 0, 1, 2), 32 and 36 in group
+       1 (both bank 0) and 67 in group 2. In the fourth cycle the
+       write-back of 0 masks 32 and 36, the swap picks 67 and remembers
+       only 32, and P2 leaves group 1. The picks then run 67, 32, 0, 5, 10
+       forever and 36 is never picked.
+     - high
+     - A swap is taken only when the first group ahead holds exactly one
+       eligible bit. In the built rule the later bit is then that group's
+       second bit.
+     - C0 engine ``swaps``, model ``engine_c0_two_masked``
+   * - C2
+     - Eligible 0, 4 and 9 in group 0, and 32, 66, 96 and 131 alone in
+       groups 1 to 4 (banks 0, 2, 0, 3). The swap at 32 picks 66 and
+       remembers 32. In the next cycle 96 is masked and barred, the swap
+       picks 131 and passes over 96 with the register full, so 96 is never
+       picked.
+     - high
+     - A swap also needs an empty starvation register.
+     - C0 engine ``swaps`` (with a set of 25 that meets a full register at a
+       swap), models ``engine_c0_register_full`` and
+       ``engine_c0_register_full_two_bytes``
+   * - C3
+     - If P1 takes the second group as the successor of the previous
+       cycle's first group, then after each one-group switch both groups
+       handed over are the same group. The sparse set with banks 1, 2, 3
+       then loses a slot every fourth cycle, 0.75 a cycle.
+     - medium
+     - After a one-group switch the new second group is the successor of
+       the old second group. The sparse run must pass on the form built,
+       which is the registered one.
+     - C0 engine ``rates`` (``sparse_descriptors_per_cycle``, 1.000), model
+       ``engine_c0_sparse_rate``
+   * - C4
+     - A period-three set with banks 1, 2, 1 has adjacent groups in bank 1,
+       so both groups ahead are masked in the same cycle and the rate stays
+       near 0.75.
+     - medium
+     - The limit stays in the specification for such sets, with a row in
+       the rate table.
+     - C0 engine ``rates`` (``banks_121_descriptors_per_cycle``, 0.762) and
+       ``swaps``
+   * - C5
+     - The planned model held four connections with at most two in a bank,
+       while C1 needs three in one bank and C2 four.
+     - medium
+     - The model is run on the sets of C1 and C2 as well, cut down where a
+       run passes five minutes.
+     - ``make model``, runs ``engine_c0_*``
+   * - C6
+     - The current group still holds a masked eligible bit after P2's last
+       index, the first group ahead holds one masked bit, and the register
+       is empty. A swap would pass over both bits in one cycle, and the
+       register can take only one of them.
+     - high
+     - A swap also needs the current group to hold no eligible bit after
+       P2's last index. In the built rule that bit is the natural bit.
+     - model ``engine_c0_left_behind``, C0 engine ``swaps``
+   * - C7
+     - In A0 and B0, and in the first C0 picker, the starvation register
+       takes only the first masked bit of a jump. With 0, 1, 4 and 8
+       eligible (0, 4 and 8 in bank 0), 4 and 8 are masked together, 4 is
+       remembered, and 8 is never picked while the set stays the same. Ten
+       of 40 random fixed sets starved a connection.
+     - high
+     - P2 passes over at most one eligible bit a cycle, and only into an
+       empty register, and otherwise makes no pick. Built in C0. A0 and B0
+       keep the fault as released.
+     - C0 engine overtake assertion in every run and ``swaps``, models
+       ``engine_c0_one_group`` and
+       ``engine_c0_one_group_without_fair_pass_over``

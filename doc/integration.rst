@@ -139,9 +139,9 @@ out as follows:
    * - share
      - insertion
    * - top, from the ``clk`` pin to the partitions' clock pins
-     - at most 250 ps
+     - at most 275 ps
    * - inside each partition
-     - 250 to 300 ps
+     - 250 to 320 ps
    * - total to every flop and SRAM
      - at most 595 ps
 
@@ -403,7 +403,14 @@ The controller across the die must do the following:
 * Spread connection ids evenly over all four values of index bits 1:0 in
   every engine. Connections that share one bank get about one descriptor
   every two cycles between them, and sparse sets whose banks repeat every
-  third pick get about three in four cycles.
+  third pick get about three in four cycles. In revision C0 such a sparse
+  set gets one descriptor a cycle unless its pattern repeats a bank in
+  adjacent groups, so the rule is needed there only for sets that share a
+  bank.
+* In A0 and B0, do not hold a set of eligible connections fixed with ids
+  that share a bank, such as 0, 1, 4 and 8: one of them can be left
+  unserved for as long as the set stays the same. Revision C0 serves
+  every eligible connection.
 * Keep the header length plus the payload length of every segment at most
   1,514 bytes, so that no frame exceeds 1,518 bytes with its FCS. The
   segment size given at OPEN must respect this for the connection's

@@ -252,6 +252,18 @@ within one engine fall short of it:
 The first two are avoided when connection ids are spread evenly over all
 four values of index bits 1:0.
 
+Revision C0 changes the engine's picker. A sparse set whose banks repeat
+every third pick then gets one frame a cycle when the three banks of the
+pattern differ, and stays near three frames in four cycles when the
+pattern repeats a bank in adjacent groups (banks 1, 2, 1). Four or more
+connections in one bank get five frames in eight cycles between them. In
+A0 and B0 some fixed sets of eligible connections leave one connection
+unserved for as long as the set stays the same, for example 0, 1, 4 and 8
+with no command, where 8 is never served.
+C0 serves every eligible connection within a bounded number of frames of
+the others. The Mysid-TG specification gives the rules and bounds in its
+section Revision C0.
+
 Register ring
 =============
 

@@ -540,8 +540,9 @@ one bank. The design falls below one descriptor a cycle in three cases:
 
 The controller avoids the first two by spreading connection ids evenly over
 all four values of index bits 1:0. Four engines together still fill the MAC
-link in the second case. A fix for the second limit, in which P1 hands P2
-two groups ahead, would cost about 800 cells and is not built.
+link in the second case. Revision C0 removes the second limit with a second
+group ahead, and also serves every eligible connection, which A0 and B0 do
+not in some fixed sets (section Revision C0).
 
 .. list-table::
    :header-rows: 1
@@ -1535,8 +1536,14 @@ Clock tree
 
 Insertion delay is at most 595 ps from the top ``clk`` pin to every flop and
 SRAM at every corner, so that the block balances with the MAC and the
-neighbouring ports. It is shared out as 250 to 300 ps inside each partition
-and at most 250 ps in the top up to the partitions' clock pins. The top's own
+neighbouring ports. The first split gave 250 to 300 ps to each partition
+and at most 250 ps to the top up to the partitions' clock pins. It is now
+taken from the measured trees: 250 to 320 ps inside each partition and at
+most 275 ps in the top up to the partitions' clock pins, with the same
+595 ps in all. The builder needs the wider share since release 1.2, which
+put a BUFx16f at its clock pin so that its timing view agrees with flat
+timing (run record Builder clock branches). Its mean insertion is 313.1 ps
+at SS, and the top reaches the builder's pin in about 225 ps. The top's own
 flops are balanced to the same total. The 100 ps skew limit across all three
 levels is shared out as follows, at SS and at FF alike:
 
@@ -1598,7 +1605,7 @@ clock branches). The routed partitions give:
    * - mean insertion at SS
      - 276.3 ps
      - 313.1 ps
-     - 250 to 300 ps
+     - 250 to 320 ps
    * - mean insertion at FF
      - 145.4 ps
      - 184.9 ps
@@ -1624,10 +1631,9 @@ clock branches). The routed partitions give:
      - 28.1 ps
      - 60 ps
 
-The builder's mean insertion at SS lies 13 ps over its share since release
-1.2, which gave it a root buffer beside its clock pin so that its timing
-view agrees with flat timing (run record Builder clock branches); the total
-of 595 ps holds with the margin that the top's figures below show.
+Both partitions lie within the share. The builder's figure is 13 ps over
+the first split's 300 ps, for the root buffer named above, and the total of
+595 ps holds with the margin that the top's figures below show.
 Insertion, skew and clock transition are the sign-off command's figures
 from the release run, and flop spread and SRAM lead those of the own check
 (``make check-clock-insertion``) on the sign-off command's extraction, each
@@ -1816,6 +1822,228 @@ sign-off command's in the whole B0 runs, and the transitions the own
 check's with the clock network left out (``make check-b0-counts``, run
 record B0 ECO).
 
+Revision C0
+===========
+
+C0 removes the one functional limit of release 1.2. A sparse eligible set,
+with one connection in each 32-bit group and banks that repeat every third
+pick, gets about three descriptors in four cycles in A0 and B0, because
+each pick meets the write-back of the pick three ahead of it in its bank,
+P2 has no other candidate in its group, and the next group's only bit is
+masked. In C0, P1 hands P2 a second group ahead, and P2 picks from it in
+that case. C0 is derived from B0. It keeps B0's limits (10 ps of hold
+uncertainty and 90 ps of data-net transition), and A0 and B0 stay as
+released and are built from the same checkout.
+
+Picker
+------
+
+P1 hands P2 two registered groups. The first group ahead is the first
+group after P2's current group, in cyclic order, that holds an eligible
+bit. The second group ahead is the group after that one, taken from a
+search that P1 made one cycle earlier. After P2 moves one group on, the new
+second group is the group after the old second group, so that P2 never
+sees one group twice (finding C3). After a swap, or when the first group
+ahead has moved since that search, the second group is unknown, and P2
+uses none, until P2 stays in its group for a cycle and P1 searches again.
+A slot can then be lost where a search of the same cycle would have given
+a pick, mostly in the first cycles after a reset. The sparse set still
+gets one descriptor a cycle, because each swap is followed by a pick from
+the starvation register, in which P2 stays in its group. Both groups are one cycle old when P2 uses them,
+so P2 judges every candidate on the live bitmap word of its group, and a
+group that has emptied gives no candidate. A bit is allowed when it is
+eligible and the bank rule does not mask it.
+
+P2 looks at two bits. The first candidate is the first eligible bit after
+P2's last index, allowed or masked: in the current group, else the first
+eligible bit of the first group ahead. The second candidate is the next
+eligible bit after the first: in the same group, else the first eligible
+bit of the first group ahead if the first candidate lies in the current
+group, or of the second group ahead if it lies in the first group ahead.
+P2 picks in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - priority
+     - pick
+   * - 1
+     - the starved connection, when its bank is open to it
+   * - 2
+     - the first candidate, when it is allowed
+   * - 3
+     - the second candidate, when the first is masked, the starvation
+       register is empty and the second is allowed. The first candidate is
+       passed over and goes into the starvation register.
+   * - 4
+     - none. When the first candidate is masked and the register is empty
+       but the second is missing or masked, the first goes into the
+       register and P2 stays on it. When the first candidate is masked and
+       the register is full, P2 stays in front of it.
+
+P2 moves into the group of its pick, or of the candidate that it stored.
+Priority 3 across groups is the swap of the plan: the first group ahead
+holds exactly one eligible bit, which is masked, and P2 picks from the
+second group ahead instead. P2 thus never jumps an eligible bit without
+remembering it, because it passes over at most one bit a cycle and only
+into an empty register. A0 and B0 pass over without remembering, and this
+starves connections in common eligible sets (section Revision C0, Fairness).
+Each condition of the plan's swap follows from the rule:
+
+* A first group with two or more eligible bits is never skipped, because
+  the second candidate is then that group's next bit. With 0, 5 and 10
+  eligible in group 0 (banks 0, 1 and 2), 32 and 36 in group 1 (both bank
+  0) and 67 in group 2, a swap at 32 would remember 32 and leave group 1,
+  and 36 would never be picked.
+* A swap with the register full is never taken. With 0, 4 and 9 eligible
+  in group 0, and 32, 66, 96 and 131 alone in groups 1 to 4 (banks 0, 2, 0
+  and 3), the swap at 32 remembers 32, and a second swap at 96 in the next
+  cycle would pass over 96 with the register full.
+* A swap is not taken while the current group still holds an eligible bit
+  after P2's last index, because that bit is then the first candidate.
+* A swap picks only the second group's first eligible bit. A masked bit
+  before an allowed one in that group would otherwise be jumped.
+
+Nothing else of the bank rule, the command bar, forwarding or credits
+changes. P2 decides on the live bitmap words, so a count of eligible bits
+is never a cycle old.
+
+With the sparse set and three distinct banks, the masked pick is replaced
+by the pick from the second group ahead, which lies in another bank, and
+the passed-over connection is picked from the starvation register in the
+next cycle, so the set gets one descriptor a cycle. The order then departs
+from strict round-robin by one place at each swap. A sparse set whose
+period-three pattern repeats a bank in adjacent groups (banks 1, 2, 1) meets
+the same mask in both groups ahead and stays near three descriptors in four
+cycles. Four or more connections in one bank keep their limit, since their
+single port is the bound, and a connection that streams alone keeps its
+loss of five slots to each command for another index of its bank.
+
+Fairness
+--------
+
+A probe of the released picker found eligible sets in which a connection is
+never picked. The starvation register takes only the first masked bit of a
+jump, and only when it is empty, and any other bit that P2 jumps is
+forgotten. With a fixed set the lap repeats, and the same bit is forgotten
+in every lap. The smallest case has four connections: with 0, 1, 4 and 8
+eligible, 0, 4 and 8 in bank 0 and 1 in bank 1, the lap is three cycles,
+4 and 8 are masked together behind the write-back of 0, 4 is remembered,
+and 8 is never picked. About half of random fixed sets of 30 connections
+spread over 32 groups starve one or more connections in A0 and B0, and the
+planned swap alone does not change that. C0 therefore passes over at most
+one bit a cycle (priorities 3 and 4 above), and no connection starves.
+Four connections in one bank then get five descriptors in eight cycles
+instead of two in three, because the stored connection waits for the
+write-backs of the three picks of its bank before it.
+
+Bounds
+------
+
+The bound on a passed-over connection's wait is that of section Bank rule,
+and a swap is a pass-over like any other, whose own pick is the pick of the
+pass-over cycle. From the next cycle no other index of its bank enters P2,
+so the connection is picked at most four cycles after the pass-over. Cycles
+in which picks are not allowed (``cmd_enable`` low, no descriptor credit,
+or a command entering P2), cycles in which a command of its bank waits in
+front of P2, and the cycle in which such a command is in U add to the four.
+At most four picks of other connections can therefore come between a
+pass-over and the pick of the connection passed over.
+
+A connection that stays eligible is therefore never jumped without being
+remembered, and is picked within about one lap of the others. The engine
+bench holds every run to at most E + 5 descriptors of other connections
+between two descriptors of a connection that stays eligible, where E is
+the largest number of eligible connections in that time, with four more
+for each command of its bank in flight. The highest count in the C0 runs
+is E + 4. The bound rests on those runs and on the model's sets (section
+Model checking), and is not proved for every set. A0 and B0 exceed it in
+the ``one_bank``, ``all_connections``, ``reset`` and ``random`` runs, which
+is the fault of section Fairness. In the runs with fixed sets the bench
+also checks that a connection overtaken out of round-robin order comes back
+within four descriptors, four more for each command of its bank.
+
+Rates
+-----
+
+The C0 bench's ``rates`` run measures every row on fixed sets with grants
+that never run dry, after 200 cycles to settle, over 12,000 cycles for the
+sparse set, 6,400 for the streaming connection and 4,000 for the rest. The
+same run on the released RTL gives the A0 and B0 figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - eligible set
+     - A0 and B0
+     - C0
+     - C0 target
+   * - one per 32-bit group, banks repeating 1, 2, 3
+     - 0.762
+     - 1.000
+     - 0.99
+   * - one connection
+     - 1.000
+     - 1.000
+     - 1.000
+   * - two connections in two banks
+     - 1.000
+     - 1.000
+     - 1.000
+   * - a dense set of 32
+     - 1.000
+     - 1.000
+     - 1.000
+   * - 105, 109 and 113 (three in one bank)
+     - 1.000
+     - 1.000
+     - 1.000
+   * - 0, 4, 8 and 12 (four in one bank)
+     - 0.600
+     - 0.625
+     - 0.600
+   * - one per group, banks repeating 1, 2, 1
+     - 0.762
+     - 0.762
+     - 0.762
+   * - one connection, a command for another index of its bank every 64
+       cycles
+     - 0.922
+     - 0.922
+     - 0.922
+
+The released bench's ``one_bank`` run, whose window includes the end of its
+sets, gives 0.666 for four connections in one bank in A0 and B0, and 0.625
+in C0. The limits of section Bank rule stand in C0 except the sparse set
+with three distinct banks, and every connection is served.
+
+Timing and layout
+-----------------
+
+P1 and P2 each keep one cycle. The picker's register-to-register paths meet
+the engine's internal target of 700 ps at synthesis by 20.0 ps, against
+27.1 ps in A0. The synthesis at the real period gives 14,921 cells
+(12,823 in A0 with the same constraints), so C0 adds 2,098 cells, 16% of
+the engine, where the plan estimated about 800. The forms tried are in run
+record C0 picker.
+
+The C0 engine is a new layout of the patched netlist on the B0 engine's
+floorplan: the same outline, pins and pin order, macro places and power
+grid, built by the engine's own floorplan scripts, with the B0 constraint
+overlay read from the first stage. An ECO on the routed B0 engine would
+have to place about 2,100 new cells among the old ones. The engine's
+cells then fill 63.7% of its rows after placement, against the 54% target
+that sized the outline, because the outline stays as B0's. The own check
+of utilization fails on C0 for that reason. The clock tree is aimed at the
+B0 engine's mean insertion with two root buffers of the low threshold
+(run record Engine C0 layout).
+
+The C0 top is an ECO on the routed B0 top, run by the B0 ECO's script
+against the C0 engine's views and merged with the C0 engine's layout and
+the builder's B0 layout. The builder is the B0 builder, unchanged.
+
 Model checking
 ==============
 
@@ -1995,6 +2223,97 @@ Each counterexample is a directed engine test:
      - one segment and a FIN on 4 leave exactly two descriptors, and the
        stale picks return their credits
      - not yet a run
+
+C0 picker
+---------
+
+The C0 model (``model/engine_c0.m``) keeps the record pipeline of the
+engine model and replaces its round-robin step with the picker of section
+Revision C0: 32-bit groups, P2's current group and last index, P1's two
+registered groups ahead with the successor rule, the natural and the later
+bit on the live bitmap, and the fair pass-over. Each connection has a group
+and a bank from a table, so the sets of the design review fit. ``make
+model`` runs these with the released runs, on two threads, in 15 min 31 s
+in all:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 38 12 16
+
+   * - run
+     - set
+     - result
+     - states, time
+   * - ``engine_c0_sparse``
+     - one connection in each of four groups, banks 1, 2, 3 and 1
+     - pass
+     - 7,927,935, 126 s
+   * - ``engine_c0_sparse_rate``
+     - the same, no slot lost while every connection stays eligible and
+       the second group ahead is known
+     - pass
+     - 7,927,935, 134 s
+   * - ``engine_c0_two_masked``
+     - the set of finding C1
+     - pass
+     - 2,455,902, 56 s
+   * - ``engine_c0_register_full``
+     - the set of finding C2, without sequence numbers
+     - pass
+     - 272,908, 8 s
+   * - ``engine_c0_register_full_two_bytes``
+     - the same with two bytes a connection
+     - pass
+     - 6,358,907, 159 s
+   * - ``engine_c0_left_behind``
+     - 0 and 4 in group 0, 32 in group 1, all in bank 0, and 66 in bank 2
+     - pass
+     - 772,227, 12 s
+   * - ``engine_c0_one_group``
+     - 0, 1, 4 and 8 in group 0, three of them in bank 0
+     - pass
+     - 11,217,841, 152 s
+   * - ``engine_c0_sparse_without_swap``
+     - the sparse set without the second group
+     - fails, P2 slot lost
+     - under 1 s
+   * - ``engine_c0_one_group_without_fair_pass_over``
+     - 0, 1, 4 and 8 with the pass-over of A0 and B0
+     - fails, 0 passed over by eight picks
+     - under 1 s
+
+The three-bank sparse set of the plan was run too, but with one connection
+in each of three distinct banks the mask spares every pick as W's own index
+and no swap can happen, so the sparse runs use four groups. Every run checks
+in every cycle that a connection in the starvation register is picked at
+most four counted cycles after its pass-over (the longest was three), and
+that an eligible connection is passed over by at most PASS_LIMIT picks:
+7 in the sparse set, 5 in C1's, 8 in C2's (9 with two bytes), 7 in the
+left-behind set and 7 in 0, 1, 4 and 8. Each limit is the highest reached,
+so one less fails. At most four cycles in a row pass without an operation
+entering P2 (three in C1's set and in 0, 1, 4 and 8).
+
+Every C0 run is cut down, since the full record ran past the limit even
+for four connections. OPEN, CLOSE and FIN are left out, as every connection
+is open and fed from the start. Sequence numbers count modulo 2, and
+segments are one byte, so descriptors of two bytes and segments cut short
+by bytes left are not reached. The C2 runs and the left-behind run carry no
+sequence number, and so check no descriptor sequence. The first cycles
+after the sweep, in which P2 holds no group, are left out.
+
+The C0 model found:
+
+* With P1 modelled, four cycles in a row can pass without an operation
+  entering P2, in A0's picker as well: two cycles without a credit, then P2
+  moves into two groups that emptied after P1 found them. The bound of three
+  cycles in section What is checked holds only for the model without P1.
+* After a reset, or a swap, the registered second group repeats the first
+  until P2 stays in its group for a cycle, so a chain of switches can lose
+  a slot that a search of the same cycle would fill. The rate run skips
+  those cycles, and section Revision C0 states the property.
+* Without the second group, the sparse set loses a slot in its fifth cycle.
+* With the pass-over of A0 and B0, 0, 1, 4 and 8 leave a masked connection
+  jumped without being remembered, and it is passed over by eight picks.
 
 Verification
 ============
@@ -2276,6 +2595,43 @@ input within the interface's rules brings to a port.
        that rule and fails on a copy of the RTL without this reset. The
        builder's own draw does not contain the mutant, so the figures above
        do not count that check.
+
+C0 engine bench
+---------------
+
+The C0 engine bench is the released engine bench with the C0 patch
+(``eco/c0``), which ``make c0-sources`` applies to a copy. It keeps the ten
+runs above and adds two, and it holds every run to the bounds of section
+Revision C0 at the ports: the overtake count of every connection that stays
+eligible, and in the fixed sets the return of every connection overtaken
+out of round-robin order. Its model of eligibility takes each command four
+cycles after its credit and each descriptor as it leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 19 46 25
+
+   * - bench
+     - run
+     - what it checks
+     - result
+   * - C0 engine
+     - ``rates``
+     - one figure for every row of the C0 rate table, each set on grants
+       that never run dry, with no member allowed to go without a
+       descriptor in its window
+     - pass, figures in section Revision C0
+   * -
+     - ``swaps``
+     - the sets of findings C1, C2 and C4, a set of 25 that meets a full
+       register at a swap, a FEED into a group ahead at 32 phases and four
+       banks, commands for each bank at 32 phases of the sparse set, and
+       core resets of two to four cycles at six phases of it
+     - pass, every credit within six cycles, 1.000 after every reset
+
+On the released RTL the C0 bench's overtake assertion fails the
+``one_bank``, ``all_connections``, ``reset`` and ``random`` runs, which is
+the fault of finding C7.
 
 RTL freeze
 ----------
