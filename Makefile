@@ -21,6 +21,7 @@ include flow/top.mk
 include tools/sim.mk
 include scripts/checks.mk
 include eco/eco.mk
+include eco/c0/c0.mk
 include flow/handoff.mk
 include flow/pictures.mk
 
@@ -29,7 +30,10 @@ model:
 	$(MAKE) -C model
 
 # Sign-off command on the sources of every level
-bench: $(foreach level,$(LEVELS),bench-$(level))
+bench: $(foreach level,$(LEVELS),bench-$(level)) bench-mysid_engine_c0
+
+# The C0 engine's sources are the patched copy
+bench-mysid_engine_c0: c0-sources
 
 bench-%:
 	@echo "source checks of $*: $(SOURCE_CHECKS)"
@@ -37,11 +41,15 @@ bench-%:
 	  --out build/signoff/$*.sources
 
 # Sign-off command on constraints and taps before routing
-early: early-mysid_engine early-mysid_builder early-mysid_tg
+early: early-mysid_engine early-mysid_builder early-mysid_tg early-mysid_engine_c0
 
 early-mysid_engine: build/mysid_engine/globalplace.done
 	@echo "early checks of mysid_engine on its global placement"
 	$(SIGNOFF) run signoff/mysid_engine.toml -j $(SIGNOFF_THREADS) --early $(mysid_engine_RESULTS)/3_3_place_gp.def --out build/signoff/mysid_engine.early
+
+early-mysid_engine_c0: build/mysid_engine_c0/globalplace.done
+	@echo "early checks of mysid_engine_c0 on its global placement"
+	$(SIGNOFF) run signoff/mysid_engine_c0.toml -j $(SIGNOFF_THREADS) --early $(mysid_engine_c0_RESULTS)/3_3_place_gp.def --out build/signoff/mysid_engine_c0.early
 
 early-mysid_builder: build/mysid_builder/synth.v
 	@echo "early checks of mysid_builder on its synthesized netlist"
@@ -63,6 +71,7 @@ check-floorplan: build/mysid_engine/globalplace.done
 # views of the placed partitions.
 CI_JOBS ?= 6
 SIGNOFF_THREADS_mysid_engine ?= 2
+SIGNOFF_THREADS_mysid_engine_c0 ?= 2
 SIGNOFF_THREADS_mysid_builder ?= 4
 SIGNOFF_THREADS_mysid_tg ?= 8
 
@@ -75,16 +84,17 @@ layouts:
 	$(MAKE) views
 	$(MAKE) final-mysid_tg
 
-# Every level of both revisions from a clean checkout
+# Every level of every revision from a clean checkout
 # The steps run side by side in four lanes of pinned threads, 15 in all. A
 # lane runs its steps one after the other, and a step also waits for the
 # steps whose files it reads, so that no two makes share a build folder.
 #   builder lane (6): builder layout, builder run, top A0 run, then the
 #     top's A0 checks in three chains
-#   layout lane (4): engine layout, views, top layout, both ECOs, engine B0
-#     run, then with the engine lane's threads the builder B0 run and the
-#     top's B0 run, then the top's B0 checks in three chains
-#   engine lane (4): engine run
+#   layout lane (4): engine layout, views, top layout, both B0 ECOs, the C0
+#     top's ECO, engine B0 run, then with the engine lane's threads the
+#     builder B0 run, the top's B0 run and the top's C0 run, then the top's
+#     B0 and C0 checks in three chains each
+#   engine lane (4): engine run, C0 engine layout, C0 engine run
 #   check lane (1): simulations, bad inputs, pictures, hand-off views and
 #     the partitions' own checks
 # The timing summary waits for every other step. The README's section on
@@ -106,6 +116,8 @@ WHOLE_RUN_THREADS_mysid_builder ?= 6
 WHOLE_RUN_THREADS_mysid_builder_b0 ?= 8
 WHOLE_RUN_THREADS_mysid_tg ?= 6
 WHOLE_RUN_THREADS_mysid_tg_b0 ?= 8
+WHOLE_RUN_THREADS_mysid_engine_c0 ?= 4
+WHOLE_RUN_THREADS_mysid_tg_c0 ?= 8
 
 # Each whole run writes build/signoff/NAME, where the top's run finds the
 # partitions' reports of the same GDS for its levels check.
@@ -120,10 +132,16 @@ command_pictures = $(MAKE) -j1 pictures PICTURE_JOBS=1
 command_handoff = $(MAKE) -j1 handoff HANDOFF_THREADS=1
 $(foreach level,$(LEVELS),$(eval command_run-$(level) = $(call whole_run,$(level))))
 $(foreach level,$(LEVELS),$(eval command_run-$(level)_b0 = $(call whole_run,$(level)_b0)))
+C0_LEVELS = mysid_engine mysid_tg
+command_layout-mysid_engine_c0 = $(MAKE) -j1 final-mysid_engine_c0
+command_eco-top_c0 = $(MAKE) -j1 c0-builder-links views-c0 eco-$(TOP)_c0
+$(foreach level,$(C0_LEVELS),$(eval command_run-$(level)_c0 = $(call whole_run,$(level)_c0)))
 $(foreach level,$(DFT_LEVELS),$(foreach check,scan reset,$(eval command_$(check)-$(level) = $(MAKE) -j1 $(check)-$(level) SIM_THREADS=1)))
 $(foreach level,$(DFT_LEVELS),$(foreach check,scan reset,$(eval command_$(check)-$(level)_b0 = $(MAKE) -j1 $(check)-$(level) REVISION=b0 SIM_THREADS=1)))
 command_dft-cells = $(MAKE) -j1 build/dft/cells/asap7.v REVISION=a0
 command_dft-cells_b0 = $(MAKE) -j1 build/dft_b0/cells/asap7.v REVISION=b0
+$(foreach level,$(C0_LEVELS),$(foreach check,scan reset,$(eval command_$(check)-$(level)_c0 = $(MAKE) -j1 c0-builder-links $(check)-$(level) REVISION=c0 SIM_THREADS=1)))
+command_dft-cells_c0 = $(MAKE) -j1 build/dft_c0/cells/asap7.v REVISION=c0
 step_command = $(if $(STEP_STUB),sleep $$(( $$(cat $(STEP_STUB)/$*.seconds) / $(STEP_STUB_SCALE) )),$(or $(command_$*),$(MAKE) -j1 $*))
 
 # Steps that must pass before a step can run
@@ -134,23 +152,31 @@ needs_eco-partitions = layout-mysid_tg
 needs_eco-top = eco-partitions
 $(foreach level,$(PARTITIONS),$(eval needs_run-$(level)_b0 = eco-partitions))
 needs_run-mysid_tg_b0 = eco-top
-needs_pictures = eco-top
+needs_pictures = eco-top eco-top_c0
 needs_handoff = eco-top
 needs_timing-summary = eco-top
+needs_run-mysid_engine_c0 = layout-mysid_engine_c0 eco-partitions
+needs_eco-top_c0 = layout-mysid_engine_c0 eco-top
+needs_run-mysid_tg_c0 = eco-top_c0
 
 # Own checks and simulations of each revision
 # The own checks of a level read the extraction of its whole run.
 A0_SIM_STEPS = $(foreach level,$(DFT_LEVELS),scan-$(level) reset-$(level)) scan-fault reset-fault
 B0_SIM_STEPS = $(foreach level,$(DFT_LEVELS),scan-$(level)_b0 reset-$(level)_b0)
+C0_SIM_STEPS = $(foreach level,$(C0_LEVELS),scan-$(level)_c0 reset-$(level)_c0)
 level_steps = $(foreach step,$(1),$(if $(filter $(2),$(subst -, ,$(step))),$(step)))
 A0_TOP_CHECKS = $(call level_steps,$(call own_check_targets,a0),$(TOP))
 B0_TOP_CHECKS = $(call level_steps,$(call own_check_targets,b0),$(TOP)_b0)
+C0_TOP_CHECKS = $(call level_steps,$(call own_check_targets,c0),$(TOP)_c0)
 A0_PARTITION_CHECKS = $(filter-out $(A0_TOP_CHECKS),$(call own_check_targets,a0))
 B0_PARTITION_CHECKS = $(filter-out $(B0_TOP_CHECKS),$(call own_check_targets,b0))
+C0_PARTITION_CHECKS = $(filter-out $(C0_TOP_CHECKS),$(call own_check_targets,c0))
 A0_CHECK_STEPS = $(call own_check_targets,a0) check-faults fault-frozen fault-timing-summary dft-cells $(A0_SIM_STEPS)
 B0_CHECK_STEPS = $(call own_check_targets,b0) check-frozen-b0 dft-cells_b0 $(B0_SIM_STEPS)
+C0_CHECK_STEPS = $(call own_check_targets,c0) check-frozen-c0 dft-cells_c0 $(C0_SIM_STEPS)
 $(foreach step,$(A0_CHECK_STEPS),$(eval needs_$(step) = layout-mysid_tg))
 $(foreach step,$(B0_CHECK_STEPS),$(eval needs_$(step) = eco-top))
+$(foreach step,$(C0_CHECK_STEPS),$(eval needs_$(step) = eco-top_c0))
 
 # Lanes
 # Each step of a list waits for the step $(2) places before it, which
@@ -158,14 +184,16 @@ $(foreach step,$(B0_CHECK_STEPS),$(eval needs_$(step) = eco-top))
 pair_steps = $(if $(and $(firstword $(1)),$(firstword $(2))),$(eval step-$(firstword $(2)): step-$(firstword $(1)))$(call pair_steps,$(wordlist 2,$(words $(1)),$(1)),$(wordlist 2,$(words $(2)),$(2))))
 stagger = $(call pair_steps,$(1),$(wordlist $(words $(wordlist 1,$(2),$(1)) next),$(words $(1)),$(1)))
 BUILDER_LANE = layout-mysid_builder run-mysid_builder run-mysid_tg
-LAYOUT_LANE = layout-mysid_engine views layout-mysid_tg eco-partitions eco-top run-mysid_engine_b0 \
-  run-mysid_builder_b0 run-mysid_tg_b0
-ENGINE_LANE = run-mysid_engine
+LAYOUT_LANE = layout-mysid_engine views layout-mysid_tg eco-partitions eco-top eco-top_c0 run-mysid_engine_b0 \
+  run-mysid_builder_b0 run-mysid_tg_b0 run-mysid_tg_c0
+ENGINE_LANE = run-mysid_engine layout-mysid_engine_c0 run-mysid_engine_c0
 CHECK_LANE = fault-peak-memory dft-cells $(A0_SIM_STEPS) check-faults fault-frozen fault-timing-summary \
-  pictures handoff check-frozen-b0 dft-cells_b0 $(B0_SIM_STEPS) $(A0_PARTITION_CHECKS) $(B0_PARTITION_CHECKS)
+  pictures handoff check-frozen-b0 dft-cells_b0 $(B0_SIM_STEPS) $(A0_PARTITION_CHECKS) $(B0_PARTITION_CHECKS) \
+  $(C0_PARTITION_CHECKS) check-frozen-c0 dft-cells_c0 $(C0_SIM_STEPS)
 $(foreach lane,BUILDER LAYOUT ENGINE CHECK,$(call stagger,$($(lane)_LANE),1))
 $(call stagger,$(A0_TOP_CHECKS),$(TOP_CHECK_LANES))
 $(call stagger,$(B0_TOP_CHECKS),$(TOP_CHECK_LANES))
+$(call stagger,$(C0_TOP_CHECKS),$(TOP_CHECK_LANES))
 
 # Steps that wait for another lane
 step-views: step-layout-mysid_builder
@@ -173,15 +201,23 @@ step-run-mysid_engine: step-layout-mysid_engine
 step-run-mysid_tg: step-run-mysid_engine step-layout-mysid_tg
 step-run-mysid_builder_b0: step-run-mysid_engine
 step-dft-cells: step-layout-mysid_tg
-step-pictures: step-eco-top
+step-pictures: step-eco-top step-eco-top_c0
 $(addprefix step-,$(A0_TOP_CHECKS)): step-run-mysid_tg
 $(addprefix step-,$(B0_TOP_CHECKS)): step-run-mysid_tg_b0
 $(addprefix step-,$(A0_PARTITION_CHECKS)): $(foreach partition,$(PARTITIONS),step-run-$(partition))
 $(addprefix step-,$(B0_PARTITION_CHECKS)): $(foreach partition,$(PARTITIONS),step-run-$(partition)_b0)
+step-run-mysid_engine_c0: step-eco-partitions
+step-eco-top_c0: step-layout-mysid_engine_c0
+step-run-mysid_tg_c0: step-run-mysid_engine_c0 step-run-mysid_builder_b0
+$(addprefix step-,$(C0_TOP_CHECKS)): step-run-mysid_tg_c0
+$(addprefix step-,$(C0_PARTITION_CHECKS)): step-run-mysid_engine_c0
+$(addprefix step-,check-frozen-c0 dft-cells_c0 $(C0_SIM_STEPS)): step-eco-top_c0
 
 SIGNOFF_STEPS = layout-mysid_engine layout-mysid_builder views layout-mysid_tg \
   run-mysid_engine run-mysid_builder eco-partitions run-mysid_engine_b0 run-mysid_builder_b0 eco-top \
-  run-mysid_tg $(A0_CHECK_STEPS) run-mysid_tg_b0 $(B0_CHECK_STEPS) fault-peak-memory pictures handoff timing-summary
+  run-mysid_tg $(A0_CHECK_STEPS) run-mysid_tg_b0 $(B0_CHECK_STEPS) \
+  layout-mysid_engine_c0 run-mysid_engine_c0 eco-top_c0 run-mysid_tg_c0 $(C0_CHECK_STEPS) \
+  fault-peak-memory pictures handoff timing-summary
 step-timing-summary: $(addprefix step-,$(filter-out timing-summary,$(SIGNOFF_STEPS)))
 
 # Run one step into its log with its duration and peak memory
@@ -227,7 +263,7 @@ fault-peak-memory:
 
 signoff:
 	@rm -rf $(STEP_DIR)
-	@echo "$$(date -u '+%F %T') sign-off of every level, A0 and B0 side by side"
+	@echo "$$(date -u '+%F %T') sign-off of every level, A0, B0 and C0 side by side"
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) step-timing-summary
 	@$(MAKE) --no-print-directory signoff-summary
 

@@ -12,7 +12,8 @@ TOP_PICTURE_INPUTS = flow/$(TOP)/picture.tcl flow/scripts/shrink_png.py
 # The placement of A0 is read from its placed DEF. B0 has no placement
 # stage of its own, so its placement is its routed DEF without the wires.
 PICTURES = $(foreach level,$(PARTITIONS) $(TOP),runs/$(level)_place.png runs/$(level)_route.png \
-  runs/$(level)_b0_place.png runs/$(level)_b0.png) runs/$(TOP)_clock.png
+  runs/$(level)_b0_place.png runs/$(level)_b0.png) runs/$(TOP)_clock.png \
+  runs/mysid_engine_c0_place.png runs/mysid_engine_c0.png runs/$(TOP)_c0.png
 
 .PHONY: pictures
 pictures:
@@ -67,6 +68,12 @@ $(eval $(call top_picture,runs/$(TOP)_place.png,$($(TOP)_RESULTS)/3_place.def,$(
 $(eval $(call top_picture,runs/$(TOP)_route.png,$($(TOP)_RESULTS)/6_final.def,$(VIEW_DIR)))
 $(eval $(call top_picture,runs/$(TOP)_b0_place.png,$($(TOP)_B0_RESULTS)/6_final.def,$(ECO_VIEW_DIR),placement))
 $(eval $(call top_picture,runs/$(TOP)_b0.png,$($(TOP)_B0_RESULTS)/6_final.def,$(ECO_VIEW_DIR)))
+
+# Pictures of C0
+# The engine has a placement of its own, and the top is an ECO of B0.
+$(eval $(call partition_picture,runs/mysid_engine_c0_place.png,$(mysid_engine_c0_RESULTS)/3_place.def,$(MACROS_mysid_engine),placement))
+$(eval $(call partition_picture,runs/mysid_engine_c0.png,$(mysid_engine_c0_RESULTS)/6_final.def,$(MACROS_mysid_engine)))
+$(eval $(call top_picture,runs/$(TOP)_c0.png,$($(TOP)_C0_RESULTS)/6_final.def,$(C0_VIEW_DIR)))
 
 # Write the top's placed DEF, which its flow keeps as a database only
 $($(TOP)_RESULTS)/3_place.def: $($(TOP)_RESULTS)/3_place.odb flow/scripts/write_def.tcl

@@ -1,0 +1,131 @@
+# Revision C0 sources
+
+# The released RTL and benches stay as they are. C0's picker and its bench
+# are patches, applied here to a copy in the build folder.
+C0_SOURCES = build/c0_sources
+C0_PATCHES = $(wildcard eco/c0/*.patch)
+C0_PATCHED = rtl/engine tb/mysid_engine_tb.sv
+
+.PHONY: c0-sources
+c0-sources: $(C0_SOURCES)/sources.done
+
+$(C0_SOURCES)/sources.key: FORCE
+	$(call content_key,$(wildcard rtl/engine/*.sv) tb/mysid_engine_tb.sv $(C0_PATCHES))
+
+$(C0_SOURCES)/sources.done: $(C0_SOURCES)/sources.key
+	@echo "C0 sources: applying $(notdir $(C0_PATCHES))"
+	rm -rf $(C0_SOURCES)/rtl $(C0_SOURCES)/tb
+	mkdir -p $(C0_SOURCES)/rtl $(C0_SOURCES)/tb
+	cp -r rtl/engine $(C0_SOURCES)/rtl/
+	cp tb/mysid_engine_tb.sv $(C0_SOURCES)/tb/
+	for patch in $(C0_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch --forward -d $(C0_SOURCES) < $$patch || exit 1; \
+	done
+	touch $@
+
+# Constraints of the C0 engine
+# C0 is laid out anew under the B0 limits, so the B0 overlay is read
+# behind the engine's own constraints from the first stage on.
+$(C0_SOURCES)/mysid_engine_c0.sdc: constraints/mysid_engine.sdc eco/constraints/b0.sdc
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+# Engine C0 layout
+# The floorplan scripts and settings are the engine's, so the outline, the
+# pins, the macros and the grid come out as in A0 and B0. Hold is repaired
+# to the same 16 ps as in A0, now 10 ps of uncertainty and 6 of margin, and
+# the SRAM inputs to 17 ps, 5 more than in A0.
+mysid_engine_c0_DESIGN = mysid_engine
+mysid_engine_c0_SDC = $(C0_SOURCES)/mysid_engine_c0.sdc
+mysid_engine_c0_RTL = $(filter-out rtl/engine/%,$(call design_files,mysid_engine)) \
+  $(addprefix $(C0_SOURCES)/,$(filter rtl/engine/%,$(call design_files,mysid_engine)))
+mysid_engine_c0_FLOW_SETTINGS = SYNTH_NETLIST_FILES=$(CURDIR)/build/mysid_engine_c0/synth.v \
+  HOLD_SLACK_MARGIN=6 SRAM_HOLD_UNCERTAINTY=17 \
+  CLOCK_ROOT_BUFFERS=2 CLOCK_ROOT_BUFFER=BUFx2_ASAP7_75t_L
+$(eval $(call partition_rules,mysid_engine_c0))
+
+build/mysid_engine_c0/synth.key: $(C0_SOURCES)/sources.done $(C0_SOURCES)/mysid_engine_c0.sdc
+
+# Views of the C0 engine, by the A0 views' script and steps
+# The C0 top reads them beside the builder's B0 views, which C0 keeps.
+C0_VIEW_DIR = build/views_c0
+
+$(C0_VIEW_DIR)/mysid_engine.key: FORCE | build/mysid_engine_c0/final.done
+	$(call content_key,$(mysid_engine_c0_RESULTS)/6_final.odb $(mysid_engine_c0_RESULTS)/6_final.spef $(mysid_engine_c0_SDC) $(mysid_engine_c0_MACRO_LIBS) $(VIEW_SCRIPT) scripts/tighten_liberty.py,$(MACROS_mysid_engine) 6_final)
+
+$(C0_VIEW_DIR)/mysid_engine.done: $(C0_VIEW_DIR)/mysid_engine.key
+	@echo "C0 views of mysid_engine"
+	@for corner in slow typical fast; do \
+	  echo "  $$corner corner"; \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_DESIGN=mysid_engine VIEW_CORNER=$$corner \
+	  VIEW_DB=$(mysid_engine_c0_RESULTS)/6_final.odb VIEW_SPEF=$(mysid_engine_c0_RESULTS)/6_final.spef \
+	  VIEW_SDC=$(mysid_engine_c0_SDC) VIEW_DIR=$(C0_VIEW_DIR) \
+	  VIEW_MACROS="$(MACROS_mysid_engine)" VIEW_THREADS=$(VIEW_THREADS) MACRO_LIB_DIR=$(MACRO_LIB_DIR) SDC_MODE=flow \
+	  $(LAYOUT_EXE) -exit $(VIEW_SCRIPT) > $(C0_VIEW_DIR)/mysid_engine_$$corner.log 2>&1 \
+	    || { tail -20 $(C0_VIEW_DIR)/mysid_engine_$$corner.log; exit 1; }; \
+	  $(PYTHON) scripts/tighten_liberty.py --limit-ps 90 --outputs \
+	    $(C0_VIEW_DIR)/mysid_engine_$$corner\_model.lib $(C0_VIEW_DIR)/mysid_engine_$$corner.lib || exit 1; \
+	done
+	touch $@
+
+$(C0_VIEW_DIR)/mysid_builder.done: $(ECO_VIEW_DIR)/mysid_builder.done
+	@mkdir -p $(@D)
+	cp $(addprefix $(ECO_VIEW_DIR)/mysid_builder,.lef _slow.lib _typical.lib _fast.lib _slow.clock _typical.clock _fast.clock) $(@D)/
+	touch $@
+
+.PHONY: views-c0
+views-c0: $(C0_VIEW_DIR)/mysid_engine.done $(C0_VIEW_DIR)/mysid_builder.done
+
+# Top C0 ECO
+# The routed B0 top is repaired against the C0 engine's views by the B0
+# ECO's script and steps, and merges the C0 engine's layout with the
+# builder's B0 layout.
+C0_VIEW_FILES = $(foreach partition,$(PARTITIONS),$(addprefix $(C0_VIEW_DIR)/$(partition),.lef _slow.lib _typical.lib _fast.lib))
+C0_PARTITION_GDS = $(mysid_engine_c0_RESULTS)/6_final.gds $(mysid_builder_B0_RESULTS)/6_final.gds
+$(TOP)_C0_RESULTS = build/$(TOP)_c0/results/asap7/$(TOP)/base
+$(TOP)_C0_LOGS = build/$(TOP)_c0/logs/asap7/$(TOP)/base
+$(TOP)_C0_SETTINGS = WORK_HOME=$(CURDIR)/build/$(TOP)_c0 VIEW_DIR=$(abspath $(C0_VIEW_DIR)) \
+  ADDITIONAL_GDS="$(abspath $(C0_PARTITION_GDS))"
+$(TOP)_C0_ORFS = $($(TOP)_ORFS) $($(TOP)_C0_SETTINGS)
+
+.PHONY: eco-$(TOP)_c0
+eco-$(TOP)_c0: build/$(TOP)_c0/eco.done
+
+build/$(TOP)_c0/eco.key: FORCE | build/$(TOP)_b0/eco.done views-c0
+	$(call content_key,$($(TOP)_B0_RESULTS)/6_final.odb $($(TOP)_B0_RESULTS)/6_final.spef $($(TOP)_SDC) \
+	  eco/$(TOP)/constraints_after_tree.tcl $(ECO_SCRIPTS) flow/$(TOP)/constraints_after_tree.tcl \
+	  flow/$(TOP)/report_stage.tcl $(C0_VIEW_FILES) $(C0_PARTITION_GDS),$(ECO_SETTINGS))
+
+build/$(TOP)_c0/eco.done: build/$(TOP)_c0/eco.key
+	@echo "C0 ECO of $(TOP)"
+	mkdir -p $($(TOP)_C0_RESULTS)
+	$($(TOP)_C0_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_START_DB=$(abspath $($(TOP)_B0_RESULTS)/6_final.odb) ECO_START_SPEF=$(abspath $($(TOP)_B0_RESULTS)/6_final.spef) \
+	  ECO_AFTER_TREE=$(CURDIR)/eco/$(TOP)/constraints_after_tree.tcl $(ECO_SETTINGS)
+	cp $($(TOP)_C0_RESULTS)/6_1_fill.sdc $($(TOP)_C0_RESULTS)/6_final.sdc
+	$($(TOP)_C0_ORFS) do-6_report do-gds
+	$($(TOP)_REPORT) $($(TOP)_C0_SETTINGS) TOP_SCRIPTS_DIR=$(CURDIR)/eco/$(TOP) RUN_LOG_NAME_STEM=6_report_route \
+	  REPORT_DB=6_final.odb REPORT_PARASITICS=extraction
+	@sed -n '/^setup, slow corner/,$$p' $($(TOP)_C0_LOGS)/6_report_route.log | grep -vE '^\[|^ *$$'
+	touch $@
+
+# Builder of C0
+# C0 keeps the builder's B0 layout and whole run, so the C0 names of its
+# build and sign-off folders point at the B0 ones, and the own checks and
+# simulations of C0 find the builder where they find the engine.
+.PHONY: c0-builder-links
+c0-builder-links:
+	@mkdir -p build/signoff
+	ln -sfn mysid_builder_b0 build/mysid_builder_c0
+	ln -sfn mysid_builder_b0 build/signoff/mysid_builder_c0
+
+# Frozen macros and power grid of C0
+# The engine's new layout and the top's ECO keep the B0 macro places and
+# grid, which the frozen check of B0 compares.
+.PHONY: check-frozen-c0
+check-frozen-c0: $(foreach level,mysid_engine $(TOP),check-frozen-c0-$(level))
+
+check-frozen-c0-%:
+	@echo "frozen macros and power grid of $* (C0 against B0)"
+	@$(PYTHON) $(FROZEN_CHECK) --start build/$*_b0/results/asap7/$*/base/6_final.def \
+	  --final build/$*_c0/results/asap7/$*/base/6_final.def $(call check_lefs,$*,c0) $(FROZEN_LEFS_$*)
