@@ -2,7 +2,7 @@
 
 HANDOFF_DIR = build/handoff
 HANDOFF_LEVELS = $(PARTITIONS) $(TOP)
-HANDOFF_REVISIONS = a0 b0
+HANDOFF_REVISIONS = a0 b0 c0
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 HANDOFF_THREADS ?= 2
@@ -17,6 +17,12 @@ handoff_views_a0 = $(VIEW_DIR)
 handoff_views_b0 = build/views_b0
 handoff_sdc_a0 = constraints/$(1).sdc
 handoff_sdc_b0 = constraints/$(1).sdc $(B0_SDC_OVERLAY_$(1))
+
+# C0 lays out the engine anew and keeps the builder's B0 layout, whose C0
+# build folder is a link to the B0 one (make c0-builder-links).
+handoff_build_c0 = build/$(1)_c0
+handoff_views_c0 = build/views_c0
+handoff_sdc_c0 = $(handoff_sdc_b0)
 
 handoff_results = $(call handoff_build_$(2),$(1))/results/asap7/$(1)/base
 handoff_out = $(HANDOFF_DIR)/$(2)/$(1)
@@ -88,6 +94,7 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS), \
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 handoff-a0: $(foreach level,$(HANDOFF_LEVELS),handoff-a0-$(level))
 handoff-b0: $(foreach level,$(HANDOFF_LEVELS),handoff-b0-$(level))
+handoff-c0: c0-builder-links $(foreach level,$(HANDOFF_LEVELS),handoff-c0-$(level))
 
 clean-handoff:
 	rm -rf $(HANDOFF_DIR)

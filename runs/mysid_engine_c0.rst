@@ -68,19 +68,37 @@ worst setup and hold slack. The B0 engine gives 277.2 and 145.6 ps.
      - BUFx2 L, BUFx2 L
      - 275.2, 145.5 ps
      - +14.3, +8.9 ps
+   * - 7
+     - registered, fair (built)
+     - BUFx4 R, BUFx2 L
+     - 278.1, 147.1 ps
+     - +18.6, +8.8 ps
+   * - 10
+     - registered, fair (built)
+     - BUFx4 R, BUFx2 L, four tree buffers of low threshold
+     - 275.9, 146.3 ps
+     - +20.1, +7.4 ps
 
 The C0 tree came out 11 ps earlier than B0's at SS and 4 ps at FF with the
-A0 root buffer. A second buffer of the same size overshot by 17 ps. The
-later choices came from a script that tried every pair of masters on the
-routed database of the run before and timed the flops at both corners. It
-predicted within 0.5 ps for runs 4 and 6, and 2 ps low for run 3, because
-the repair after the tree changes a little with the root. Run 6, in the
-release settings, lies 2.0 ps under B0 at SS and 0.1 ps at FF in this
-measure. Measured from the clock pin without a driver, as the top's views
-give it, it lies 0.3 ps over B0 at SS (257.3 against 257.0 ps) and 1.0 ps
-at FF (138.0 against 137.0 ps). The flop spread is 20.8 ps at SS and
-15.7 ps at FF (share 28 ps), and the SRAMs are clocked 6.8 to 10.4 ps
-ahead of their flops at SS.
+A0 root buffer alone. A second buffer of the same size overshot by 17 ps.
+The later choices came from a script that tried every pair of masters on
+the routed database of the run before and timed the flops at both
+corners. It predicted within 0.5 ps for runs 4 and 6, and 1 to 2 ps low
+for runs 3 and 7, because the repair after the tree changes a little with
+the root.
+
+Run 6 met the aim, but its small buffer beside the tree drove the root net
+at 66.0 ps on the sign-off command's extraction, over the 60 ps limit of
+every clock net (``make check-clock-nets REVISION=c0``). Run 7 keeps the A0
+root buffer beside the tree and puts the small low-threshold one at the
+pin. It lies 0.9 ps over B0 at SS and 1.5 ps at FF in this measure, within
+the 2 ps aim. Measured from the clock pin without a driver, as the top's
+views give it, it lies 3.2 ps over B0 at SS (260.2 against 257.0 ps) and
+2.6 ps at FF (139.6 against 137.0 ps), because the pin now sees the small
+buffer's input: the top's branch buffer drives less load and reaches the
+pin earlier, which the measure with a driver includes. Its worst clock net
+is 59.2 ps on the router's extraction, under the limit with little room.
+The flop spread is 20.3 ps at SS and 16.1 ps at FF (share 28 ps).
 
 Utilization
 -----------
@@ -93,12 +111,77 @@ the own utilization check fails on C0 and stays a listed miss. Global
 routing left an overflow of 144 before its last passes, and detailed
 routing ended clean.
 
+Clock net at the limit
+----------------------
+
+Run 7's branch net ``clknet_3_2__f_clk``, driven by a BUFx12f of regular
+threshold, reached 60.2 ps on the sign-off command's extraction in the own
+check of every clock net, against the 60 ps limit (59.2 ps on the router's
+extraction in the same check). Runs 8 to 10 added a step after detailed
+routing that gave every clock buffer over an aim its low-threshold twin:
+
+* With an aim of 56 ps (runs 8 and 9, the second after a fix that let the
+  step reach the tree's buffers) it changed nothing, because the layout
+  tool's own timing of the routed database put that net at 48.0 ps, 11 ps
+  under the own check's timer on the same extraction. The cause of the
+  difference was not found.
+* With an aim of 46 ps (run 10) it swapped four buffers and the flops under
+  one of them came 12 ps early, so the spread at SS grew to 31.8 ps against
+  the 28 ps share.
+
+Run 9's layout, identical to run 7's since its step changed nothing, is
+the one signed off, and the step was dropped from the settings. The clock
+net stays 0.2 ps over its limit, a listed miss of C0.
+
 Whole run
 ---------
 
-The first whole run of the built engine (``signoff run
-signoff/mysid_engine_c0.toml``) passed every check but two. Its setup
-slack was +25.2 ps and its hold slack +8.6 ps. The mutation check caught
-25 of 30 mutants of the whole draw against a bar of 26, and its five
-survivors and four more of the control draw all lie in the picker's new
-logic. The record check failed for want of a row in ``runs/signoff.csv``.
+The first whole run of the built picker, on run 6's layout, passed every
+check but two: the mutation check caught 25 of 30 mutants of the whole
+draw against a bar of 26, its survivors all in the picker's new logic, and
+the record check found no row. The bench now catches every mutant of the
+draw.
+
+The whole run of run 9's layout (``signoff run signoff/mysid_engine_c0.toml
+--record``) gave SIGNOFF PASS, with 29 checks passed and antenna, rebuilt
+views, levels, faults and the record not applicable. It wrote the C0
+engine's row of ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - B0 engine
+     - C0 engine
+   * - setup slack at SS
+     - +43.3 ps
+     - +42.1 ps
+   * - hold slack at FF, 10 ps uncertainty
+     - +5.8 ps
+     - +9.3 ps
+   * - synthesized cells
+     - 12,620
+     - 14,917
+   * - cell area
+     - 2,484 um2
+     - 3,000.9 um2
+   * - power at the workload (estimate)
+     - 28.1 mW
+     - 28.4 mW
+   * - mean insertion at SS, FF (own check)
+     -
+     - 274.8, 145.9 ps
+   * - flop spread at SS, FF (share 28 ps)
+     - 16.5, 18.6 ps
+     - 20.0, 17.3 ps
+   * - SRAM lead at SS (share 20 ps)
+     - 8.3 to 11.0 ps
+     - 5.5 to 8.5 ps
+   * - worst data net at SS (limit 90 ps)
+     - 74.8 ps
+     - 82.4 ps
+
+The B0 figures are those of the release run of 1.2. Every path through an
+SRAM rests on its typical-only model, so those slacks and the power are
+estimates.

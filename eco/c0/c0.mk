@@ -34,14 +34,17 @@ $(C0_SOURCES)/mysid_engine_c0.sdc: constraints/mysid_engine.sdc eco/constraints/
 # The floorplan scripts and settings are the engine's, so the outline, the
 # pins, the macros and the grid come out as in A0 and B0. Hold is repaired
 # to the same 16 ps as in A0, now 10 ps of uncertainty and 6 of margin, and
-# the SRAM inputs to 17 ps, 5 more than in A0.
+# the SRAM inputs to 17 ps, 5 more than in A0. With the A0 root buffer
+# alone the C0 tree came out 11 ps earlier than B0's at SS, so a small
+# low-threshold buffer at the pin drives the A0 one, which brings its mean
+# insertion to B0's at both corners (run record Engine C0 layout).
 mysid_engine_c0_DESIGN = mysid_engine
 mysid_engine_c0_SDC = $(C0_SOURCES)/mysid_engine_c0.sdc
 mysid_engine_c0_RTL = $(filter-out rtl/engine/%,$(call design_files,mysid_engine)) \
   $(addprefix $(C0_SOURCES)/,$(filter rtl/engine/%,$(call design_files,mysid_engine)))
 mysid_engine_c0_FLOW_SETTINGS = SYNTH_NETLIST_FILES=$(CURDIR)/build/mysid_engine_c0/synth.v \
   HOLD_SLACK_MARGIN=6 SRAM_HOLD_UNCERTAINTY=17 \
-  CLOCK_ROOT_BUFFERS=2 CLOCK_ROOT_BUFFER=BUFx2_ASAP7_75t_L
+  CLOCK_ROOT_BUFFERS=2 CLOCK_ROOT_BUFFER="BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L"
 $(eval $(call partition_rules,mysid_engine_c0))
 
 build/mysid_engine_c0/synth.key: $(C0_SOURCES)/sources.done $(C0_SOURCES)/mysid_engine_c0.sdc
