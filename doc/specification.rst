@@ -2037,12 +2037,22 @@ have to place about 2,100 new cells among the old ones. The engine's
 cells then fill 63.7% of its rows after placement, against the 54% target
 that sized the outline, because the outline stays as B0's. The own check
 of utilization fails on C0 for that reason. The clock tree is aimed at the
-B0 engine's mean insertion with two root buffers of the low threshold
-(run record Engine C0 layout).
+B0 engine's mean insertion within 2 ps at SS and FF. With the A0 root
+buffer alone it came out 11 ps early at SS, so a small low-threshold
+buffer at the pin drives the A0 root buffer. The flow's report then puts
+the flops' mean 0.9 ps (SS) and 1.5 ps (FF) after the B0 engine's, with
+the constraints' port driver, and the views 3.2 and 2.6 ps after it from
+the pin without a driver (run record Engine C0 layout). One branch net of
+the tree reaches 60.2 ps on the sign-off command's extraction, 0.2 ps over
+the limit of every clock net.
 
 The C0 top is an ECO on the routed B0 top, run by the B0 ECO's script
 against the C0 engine's views and merged with the C0 engine's layout and
-the builder's B0 layout. The builder is the B0 builder, unchanged.
+the builder's B0 layout. The builder is the B0 builder, unchanged. The ECO
+added 8 cells and resized 7, and no trim of the partitions' branches was
+needed: the own check on the sign-off command's extraction puts the
+partitions' mean insertions 10.3 ps apart at SS and 14.5 ps at FF, against
+10.0 and 15.7 ps in B0 and the 16 ps share (run record Top C0 ECO).
 
 Model checking
 ==============

@@ -438,6 +438,51 @@ after detailed routing, and area is the die.
      - not read
      - 0
      - 437.9 x 219.0
+   * - mysid_engine_c0
+     - run 1: combinational picker of the plan, A0 root buffer (record Engine C0 layout)
+     - routed, GDS (flow)
+     - +21.6
+     - 0
+     - +8.0
+     - not read
+     - not read
+     - 123.066 x 92
+   * - mysid_engine_c0
+     - run 6: fair registered picker, two low-threshold root buffers, root net 66.0 ps
+     - routed, GDS (flow)
+     - +14.3
+     - 0
+     - +8.9
+     - not read
+     - not read
+     - 123.066 x 92
+   * - mysid_engine_c0
+     - run 7 (run 9 the same): A0 root buffer behind a small one, kept
+     - routed, GDS (sign-off)
+     - +42.1
+     - 0
+     - +9.3
+     - not read
+     - 0
+     - 123.066 x 92
+   * - mysid_engine_c0
+     - run 10: four tree buffers of low threshold, spread 31.8 ps, not kept
+     - routed, GDS (flow)
+     - +20.1
+     - 0
+     - +7.4
+     - not read
+     - not read
+     - 123.066 x 92
+   * - mysid_tg_c0
+     - ECO on the routed B0 top with run 7's views (record Top C0 ECO)
+     - routed, GDS (flow)
+     - +10.8
+     - 0
+     - +9.1
+     - not read
+     - not read
+     - 437.9 x 219.0
 
 Sign-off runs
 -------------
