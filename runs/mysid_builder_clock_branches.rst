@@ -189,3 +189,12 @@ Every whole run of A0 and B0 gave SIGNOFF PASS, and the summary of the
 run reads "SIGNED OFF: every step passed". The partition mismatch at FF
 has 0.4 ps left of its share; the router's extraction had put it at
 13.5 ps (run record Top clock trim).
+
+Clock cells by threshold
+------------------------
+
+After the trims the builder's clock nets are driven by 879 low-threshold
+and 54 regular-threshold cells (``make check-clock-nets`` on the router's
+extraction of the layout rebuilt after release 1.2). Run record Top clock
+trim gives every level's counts and what the mix risks between the signed
+corners.

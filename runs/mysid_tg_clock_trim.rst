@@ -93,3 +93,45 @@ same but for a mismatch of 10.0 and 15.7 ps. The top's whole runs gave
 SIGNOFF PASS with +56.9 ps of setup and +14.1 ps of hold (+9.1 ps in B0,
 against 10 ps of uncertainty). The FF mismatch came 2.1 ps above the
 router's extraction and leaves 0.4 ps of the share.
+
+Clock cells by threshold
+------------------------
+
+The trims give a clock cell its twin of the other threshold, so every
+tree now mixes regular and low-threshold cells. The own check of every
+clock net counts the drivers of each level's clock nets by threshold
+(``make check-clock-nets``), here on the router's extraction of the layouts
+rebuilt after release 1.2 with its settings. B0 changes no clock cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - level
+     - regular
+     - low
+     - super-low
+   * - engine, A0 and B0
+     - 171
+     - 3
+     - 0
+   * - engine, C0
+     - 123
+     - 10
+     - 0
+   * - builder
+     - 54
+     - 879
+     - 0
+   * - top's own
+     - 63
+     - 1,175
+     - 0
+
+The engines' trees are built of regular-threshold buffers and the
+builder's and the top's of low-threshold ones, and the two slow down by
+different factors from FF to SS (1.90 for the engine's insertion, 1.70 for
+the builder's). The partition mismatch is signed at SS and FF only, and
+between those corners, or where the two flavours move apart within their
+own process spread, the partitions' insertions can lie further apart than
+at either signed corner. Nothing here measures that.
