@@ -105,3 +105,18 @@ mysid_tg_b0,setup_slack_ns,0.056915
 mysid_tg_b0,synth_cells,14266
 mysid_tg_b0,timed_endpoints,33832
 mysid_tg_b0,wire_length_um,222937
+mysid_tg_c0,bench_mac_gbps,544.1
+mysid_tg_c0,cell_area_um2,4395.11
+mysid_tg_c0,core_area_um2,94246.1
+mysid_tg_c0,die_area_um2,95895.7
+mysid_tg_c0,eco_share,0.000650111
+mysid_tg_c0,excepted_endpoints,2200
+mysid_tg_c0,exceptions,9
+mysid_tg_c0,hold_slack_ns,0.009085
+mysid_tg_c0,max_delays_ns,0.941
+mysid_tg_c0,period_ns,0.941
+mysid_tg_c0,power_mw,171.07
+mysid_tg_c0,setup_slack_ns,0.011147
+mysid_tg_c0,synth_cells,14220
+mysid_tg_c0,timed_endpoints,33832
+mysid_tg_c0,wire_length_um,222943
