@@ -27,9 +27,10 @@ Revision C0, derived from B0, changes the engine's picker. A second group
 ahead takes the sparse set from 0.762 to 1.000 descriptors a cycle, and a
 fair pass-over serves every eligible connection, which A0 and B0 do not in
 some fixed sets (design review C7). C0 is built and checked here, from
-whole runs of the sign-off command and the own checks on layouts built at
-this commit, but it has had no release run, and it is **not signed off**
-(see Status, Revision C0).
+whole runs of the sign-off command and the own checks on layouts built
+with the settings of commit `48c16a0`, but it has had no release run, two
+own checks fail on it, and it is **not signed off** (see Status, Revision
+C0).
 
 ## Releases
 
