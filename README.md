@@ -181,7 +181,7 @@ Closed:
   `make fault-timing-summary`).
 - Hand-off views of every level and revision (`make handoff`) and the
   timing summary (`make timing-summary`).
-- CI (`.ci/run`, which runs `make ci`) took 6 min 23 s on a clean clone at commit `78e934c`, whose checks the release content shares, and 13 min 49 s with the C0 engine's checks at commit `48c16a0`, while whole runs loaded the machine.
+- CI (`.ci/run`, which runs `make ci`) took 6 min 23 s on a clean clone at commit `78e934c`, whose checks the release content shares, and with the C0 engine's checks 13 min 49 s at commit `48c16a0`, while whole runs loaded the machine, and 8 min 22 s at commit `a12ee56`.
 
 Closed in release 1.2:
 
