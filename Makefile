@@ -270,10 +270,14 @@ signoff:
 # Summary of every step
 # A whole run is PASS only on SIGNOFF PASS. SIGNOFF OPEN, where every failed
 # check is a row of signoff/pending, is shown as OPEN: the level is not
-# signed off, but the target fails only on a FAIL.
+# signed off, but the target fails only on a FAIL. An own check that exits
+# with a failure is OPEN where signoff/pending has a row whose key is the
+# step's name or its start up to a hyphen (check-clock-nets-mysid_engine_c0
+# covers both corners); one that was skipped or did not run stays FAIL. A
+# row of that form under which no step fails is itself a failure.
 signoff-summary:
 	@mkdir -p build/signoff
-	@failed=0; open=0; \
+	@failed=0; open=0; rm -f $(STEP_DIR)/pending.used; touch $(STEP_DIR)/pending.used; \
 	echo "summary of the sign-off steps with wall time and peak memory, logs in $(STEP_DIR)" > build/signoff/summary.txt; \
 	for step in $(SIGNOFF_STEPS); do \
 	  status=$$(cat $(STEP_DIR)/$$step.status 2>/dev/null || echo "not run"); \
@@ -284,12 +288,18 @@ signoff-summary:
 	    run-*) verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(STEP_DIR)/$$step.log 2>/dev/null | tail -1); \
 	      note="$${verdict:-no verdict}"; [ "$$status" = skipped ] && note="skipped, $$(head -1 $(STEP_DIR)/$$step.log)"; \
 	      case "$$verdict" in "SIGNOFF PASS") result=PASS;; "SIGNOFF OPEN") result=OPEN; note="$$note, failed only on rows of signoff/pending";; esac;; \
-	    *) case "$$status" in 0) result=PASS;; [0-9]*) note="exit $$status";; *) note="$$status $$(head -1 $(STEP_DIR)/$$step.log 2>/dev/null)";; esac;; \
+	    *) case "$$status" in 0) result=PASS;; [0-9]*) note="exit $$status";; *) note="$$status $$(head -1 $(STEP_DIR)/$$step.log 2>/dev/null)";; esac; \
+	      row=$$(awk -v step=$$step '!/^#/ && NF && (step == $$1 || index(step, $$1 "-") == 1) { print $$1; exit }' signoff/pending); \
+	      case "$$status" in [1-9]*) [ -n "$$row" ] && result=OPEN && note="$$note, row $$row of signoff/pending" && echo $$row >> $(STEP_DIR)/pending.used;; esac;; \
 	  esac; \
 	  [ $$result = FAIL ] && failed=$$((failed + 1)); [ $$result = OPEN ] && open=$$((open + 1)); \
 	  printf '%-4s  %-44s %6s s %7s GB  %s\n' $$result $$step $$seconds $$memory "$$note"; \
 	  [ $$result = PASS ] || grep -E '^(FAIL|OPEN|ERROR) ' $(STEP_DIR)/$$step.log 2>/dev/null | tail -3 | sed 's/^/        /'; \
 	done >> build/signoff/summary.txt; \
+	for row in $$(awk '!/^#/ && NF && $$1 !~ /:/ { print $$1 }' signoff/pending); do \
+	  grep -qx $$row $(STEP_DIR)/pending.used || { failed=$$((failed + 1)); \
+	    echo "FAIL  row $$row of signoff/pending: no step fails under it, so it must go" >> build/signoff/summary.txt; }; \
+	done; \
 	if [ $$failed = 0 ] && [ $$open = 0 ]; then echo "SIGNED OFF: every step passed"; \
 	else echo "NOT SIGNED OFF: $$failed failed, $$open open"; fi >> build/signoff/summary.txt; \
 	cat build/signoff/summary.txt; \

@@ -100,15 +100,18 @@ clean-handoff:
 	rm -rf $(HANDOFF_DIR)
 
 # Timing summary of every level and revision
-# B0's own checks are kept apart from A0's. A revision with no sign-off run
-# at all is stated as not run, and any other missing figure fails.
+# B0's and C0's own checks are kept apart from A0's. C0 builds the engine
+# and the top anew and takes B0's builder unchanged. A revision with no
+# sign-off run at all is stated as not run, and any other missing figure
+# fails.
 TIMING_SUMMARY = runs/timing_summary.rst
-TIMING_SUMMARY_CHECKS = a0=$(CHECKS_DIR)/logs b0=build/checks_b0/logs
+TIMING_SUMMARY_CHECKS = a0=$(CHECKS_DIR)/logs b0=build/checks_b0/logs c0=build/checks_c0/logs
 
 .PHONY: timing-summary fault-timing-summary
 timing-summary:
 	$(PYTHON) scripts/timing_summary.py --signoff build/signoff $(addprefix --checks ,$(TIMING_SUMMARY_CHECKS)) \
-	  --levels $(HANDOFF_LEVELS) --output $(TIMING_SUMMARY)
+	  --levels $(HANDOFF_LEVELS) --revision-levels c0=mysid_engine,mysid_tg --reuse c0=b0 \
+	  --output $(TIMING_SUMMARY)
 
 # Show that the summary fails on a missing section
 # The complete case must pass and every other case must fail.

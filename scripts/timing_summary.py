@@ -10,7 +10,7 @@ from pathlib import Path
 MODES = ("func", "shift")
 CORNERS = (("SS", "slow"), ("TT", "typical"), ("FF", "fast"))
 OWN_CORNERS = ("slow", "fast")
-SUFFIX = {"a0": "", "b0": "_b0"}
+SUFFIX = {"a0": "", "b0": "_b0", "c0": "_c0"}
 
 INSERTION = re.compile(r"^(PASS|FAIL)  insertion at (\w+): latest ([-\d.]+) ps at (\S+),")
 SKEW = re.compile(r"^(PASS|FAIL)  skew at (\w+): ([-\d.]+) ps \(")
@@ -151,17 +151,31 @@ def main():
     parser.add_argument("--checks", action="append", required=True, metavar="REVISION=FOLDER",
                         help="own checks' logs of a revision")
     parser.add_argument("--levels", nargs="+", required=True)
+    parser.add_argument("--revision-levels", action="append", default=[], metavar="REVISION=LEVEL,LEVEL",
+                        help="the levels that a revision builds anew; the others serve it unchanged from --reuse")
+    parser.add_argument("--reuse", action="append", default=[], metavar="REVISION=REVISION",
+                        help="the revision whose levels serve a revision where it builds no level of its own")
     parser.add_argument("--output", type=Path, required=True)
     arguments = parser.parse_args()
     checks = dict(entry.split("=", 1) for entry in arguments.checks)
     if set(checks) - set(SUFFIX):
         sys.exit(f"timing_summary: unknown revision in {arguments.checks}")
+    own_levels = {revision: list(arguments.levels) for revision in checks}
+    for entry in arguments.revision_levels:
+        revision, names = entry.split("=", 1)
+        if revision not in checks or set(names.split(",")) - set(arguments.levels):
+            sys.exit(f"timing_summary: unknown revision or level in {entry}")
+        own_levels[revision] = names.split(",")
+    reuse = dict(entry.split("=", 1) for entry in arguments.reuse)
+    for revision in checks:
+        if own_levels[revision] != list(arguments.levels) and reuse.get(revision) not in checks:
+            sys.exit(f"timing_summary: {revision} builds only {own_levels[revision]} and names no revision to reuse")
 
     # Find which revisions were run
     # A revision with no sign-off report of any level was not run, and is
     # stated so. Once any level has one, every figure of every level must be
     # found.
-    ran = {revision: [level for level in arguments.levels
+    ran = {revision: [level for level in own_levels[revision]
                       if (arguments.signoff / f"{level}{SUFFIX[revision]}" / "report.json").exists()]
            for revision in checks}
     failed = False
@@ -170,7 +184,7 @@ def main():
         if not ran[revision]:
             print(f"{revision.upper()}: no level has a sign-off run, so it was not run", flush=True)
             continue
-        for level in arguments.levels:
+        for level in own_levels[revision]:
             try:
                 summaries[(level, revision)] = summarize(arguments.signoff, Path(checks[revision]), level, revision)
                 print(f"PASS  {level} {revision.upper()}: every figure found", flush=True)
@@ -203,12 +217,17 @@ def main():
     ]
     if not_run:
         lines += [f"{' and '.join(not_run)} has not been run, so this summary holds no figure of it.", ""]
+    for revision in done:
+        for level in arguments.levels:
+            if level not in own_levels[revision]:
+                lines += [f"{revision.upper()} builds no {level} of its own: {reuse[revision].upper()}'s serves it "
+                          f"unchanged, and its rows are {reuse[revision].upper()}'s.", ""]
 
     # List the runs
     heads = ["level", "revision", "sign-off", "verdict", "final DEF (SHA-256)", "own checks"]
     body = [[level, revision.upper(), summaries[(level, revision)][1]["version"],
              summaries[(level, revision)][1]["verdict"], summaries[(level, revision)][1]["layout"], checks[revision]]
-            for revision in done for level in arguments.levels]
+            for revision in done for level in own_levels[revision]]
     widths = [max(len(line[column]) for line in [heads] + body) for column in range(len(heads))]
     rule = "  ".join("=" * width for width in widths)
     render = lambda cells: "  ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip()
