@@ -93,7 +93,8 @@ layouts:
 #   layout lane (4): engine layout, views, top layout, both B0 ECOs, the C0
 #     top's ECO, engine B0 run, then with the engine lane's threads the
 #     builder B0 run, the top's B0 run and the top's C0 run, then the top's
-#     B0 and C0 checks in three chains each
+#     B0 and C0 checks in three chains each. The top's C0 run comes last,
+#     when the builder lane has ended, so it takes that lane's threads too.
 #   engine lane (4): engine run, C0 engine layout, C0 engine run
 #   check lane (1): simulations, bad inputs, pictures, hand-off views and
 #     the partitions' own checks
@@ -117,7 +118,7 @@ WHOLE_RUN_THREADS_mysid_builder_b0 ?= 8
 WHOLE_RUN_THREADS_mysid_tg ?= 6
 WHOLE_RUN_THREADS_mysid_tg_b0 ?= 8
 WHOLE_RUN_THREADS_mysid_engine_c0 ?= 4
-WHOLE_RUN_THREADS_mysid_tg_c0 ?= 8
+WHOLE_RUN_THREADS_mysid_tg_c0 ?= 12
 
 # Each whole run writes build/signoff/NAME, where the top's run finds the
 # partitions' reports of the same GDS for its levels check.

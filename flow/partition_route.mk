@@ -12,6 +12,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PARTITION_SCRIPTS = $(FLOW_SCRIPTS)
 export CLOCK_ROOT_BUFFERS ?= 0
 export CLOCK_ROOT_BUFFER = BUFx4_ASAP7_75t_R
+export CLOCK_BUFFER_MASTERS ?=
 
 # SRAM clocks
 # Each SRAM is clocked through three buffers of its own from the register

@@ -78,6 +78,11 @@ worst setup and hold slack. The B0 engine gives 277.2 and 145.6 ps.
      - BUFx4 R, BUFx2 L, four tree buffers of low threshold
      - 275.9, 146.3 ps
      - +20.1, +7.4 ps
+   * - 11
+     - registered, fair (built)
+     - BUFx4 R, BUFx2 L, branch buffer ``clkbuf_3_2__f_clk`` a BUFx16f
+     - 277.1, 146.7 ps
+     - +3.1, +9.1 ps
 
 The C0 tree came out 11 ps earlier than B0's at SS and 4 ps at FF with the
 A0 root buffer alone. A second buffer of the same size overshot by 17 ps.
@@ -121,17 +126,38 @@ extraction in the same check). Runs 8 to 10 added a step after detailed
 routing that gave every clock buffer over an aim its low-threshold twin:
 
 * With an aim of 56 ps (runs 8 and 9, the second after a fix that let the
-  step reach the tree's buffers) it changed nothing, because the layout
-  tool's own timing of the routed database put that net at 48.0 ps, 11 ps
-  under the own check's timer on the same extraction. The cause of the
-  difference was not found.
+  step reach the tree's buffers) it changed nothing, because the step read
+  the edge at the buffer's output pin, 48.0 ps, where the own check reads
+  it at the net's loads.
 * With an aim of 46 ps (run 10) it swapped four buffers and the flops under
   one of them came 12 ps early, so the spread at SS grew to 31.8 ps against
   the 28 ps share.
 
-Run 9's layout, identical to run 7's since its step changed nothing, is
-the one signed off, and the step was dropped from the settings. The clock
-net stays 0.2 ps over its limit, a listed miss of C0.
+A timing session on run 9's routed database, with both corners and the
+router's extraction loaded, later showed where the 11 ps come from. The
+BUFx12f stands at (81, 12) um, at the right end of its cluster, and two of
+its eight leaf buffers stand 40 to 46 um to its left, at (35, 18) and
+(42, 6). The net carries 18.3 fF of wire beside 8.2 to 11.2 fF of pins. The
+edge leaves the driver at 48.0 ps, reaches the six near leaves at 48.5 to
+50.5 ps, and the two far ones at 57.1 and 59.1 ps, the second of them a
+BUFx24 of low threshold. So the tool and the own check agree, and the
+step of runs 8 to 10 measured the wrong pin. The miss comes from the tree
+builder's cluster, whose far leaves a larger driver at the same place
+would reach sooner, or a driver moved towards them.
+
+Run 9's layout, identical to run 7's since its step changed nothing, was
+kept for the whole run below, and the step was dropped from the settings.
+
+Run 11 gives that branch buffer a BUFx16f of the same threshold right
+after the tree is built, ahead of the repair and the trims, which then
+balance its flops with the rest. In the same timing session its net
+reaches 53.3 ps at the far leaf and 41.2 ps at the driver, and the worst
+clock net of the engine is 53.3 ps, against 59.1 ps in run 9. The mean
+insertion lies 0.1 ps under B0's at SS and 1.1 ps over it at FF, and the
+flops spread 21.1 ps at SS and 18.4 ps at FF. The flow's setup slack fell
+from +18.6 to +3.1 ps, on an output path to ``desc_data`` whose repair
+buffers came out 15 ps slower, with the clock at its flop within 3 ps of
+run 9's. Run 11 is the C0 engine's layout from here on.
 
 Whole run
 ---------

@@ -37,14 +37,18 @@ $(C0_SOURCES)/mysid_engine_c0.sdc: constraints/mysid_engine.sdc eco/constraints/
 # the SRAM inputs to 17 ps, 5 more than in A0. With the A0 root buffer
 # alone the C0 tree came out 11 ps earlier than B0's at SS, so a small
 # low-threshold buffer at the pin drives the A0 one, which brings its mean
-# insertion to B0's at both corners (run record Engine C0 layout).
+# insertion to B0's at both corners. The tree builder gives the branch
+# buffer clkbuf_3_2__f_clk two leaves 40 to 46 um away, whose edge its
+# BUFx12f brought to 60 ps, so it takes a BUFx16f (run record Engine C0
+# layout).
 mysid_engine_c0_DESIGN = mysid_engine
 mysid_engine_c0_SDC = $(C0_SOURCES)/mysid_engine_c0.sdc
 mysid_engine_c0_RTL = $(filter-out rtl/engine/%,$(call design_files,mysid_engine)) \
   $(addprefix $(C0_SOURCES)/,$(filter rtl/engine/%,$(call design_files,mysid_engine)))
 mysid_engine_c0_FLOW_SETTINGS = SYNTH_NETLIST_FILES=$(CURDIR)/build/mysid_engine_c0/synth.v \
   HOLD_SLACK_MARGIN=6 SRAM_HOLD_UNCERTAINTY=17 \
-  CLOCK_ROOT_BUFFERS=2 CLOCK_ROOT_BUFFER="BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L"
+  CLOCK_ROOT_BUFFERS=2 CLOCK_ROOT_BUFFER="BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L" \
+  CLOCK_BUFFER_MASTERS="clkbuf_3_2__f_clk BUFx16f_ASAP7_75t_R"
 $(eval $(call partition_rules,mysid_engine_c0))
 
 build/mysid_engine_c0/synth.key: $(C0_SOURCES)/sources.done $(C0_SOURCES)/mysid_engine_c0.sdc

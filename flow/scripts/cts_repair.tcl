@@ -224,6 +224,18 @@ global_connect
 
 estimates_from_platform
 
+# Size named tree buffers
+# A branch buffer whose loads lie far apart can need more drive than the
+# tree builder gave it, because the wire slows the edge at its far loads.
+foreach { name master } $::env(CLOCK_BUFFER_MASTERS) {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    utl::error FLW 961 "no tree buffer $name to size"
+  }
+  puts "sized $name from [[$inst getMaster] getName] to $master"
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
 # Delay the tree at its root
 # A tree that comes out under the partition's share of the insertion delay
 # gets buffers between the clock port and its root.
