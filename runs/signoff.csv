@@ -64,18 +64,18 @@ mysid_engine_c0,bench_sparse_descriptors_per_cycle,1
 mysid_engine_c0,bench_streaming_descriptors_per_cycle,0.922
 mysid_engine_c0,bench_three_in_bank_descriptors_per_cycle,1
 mysid_engine_c0,bench_two_banks_descriptors_per_cycle,1
-mysid_engine_c0,cell_area_um2,3000.93
+mysid_engine_c0,cell_area_um2,3038.41
 mysid_engine_c0,core_area_um2,10968.6
 mysid_engine_c0,die_area_um2,11322.1
 mysid_engine_c0,excepted_endpoints,0
 mysid_engine_c0,exceptions,1
-mysid_engine_c0,hold_slack_ns,0.009301
+mysid_engine_c0,hold_slack_ns,0.008768
 mysid_engine_c0,period_ns,0.941
-mysid_engine_c0,power_mw,28.3518
-mysid_engine_c0,setup_slack_ns,0.04213
+mysid_engine_c0,power_mw,28.3757
+mysid_engine_c0,setup_slack_ns,0.016222
 mysid_engine_c0,synth_cells,14917
 mysid_engine_c0,timed_endpoints,12376
-mysid_engine_c0,wire_length_um,181470
+mysid_engine_c0,wire_length_um,185173
 mysid_tg,bench_mac_gbps,544.1
 mysid_tg,cell_area_um2,4394.57
 mysid_tg,core_area_um2,94246.1
