@@ -40,7 +40,7 @@
     "top": "mysid_tg_tb",
     "files": [
       "tb/mysid_ref_pkg.sv",
-      "tb/mysid_tg_tb.sv"
+      "build/c0_sources/tb/mysid_tg_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -2643,6 +2643,78 @@ On the released RTL the C0 bench's overtake assertion fails the
 ``one_bank``, ``all_connections``, ``reset`` and ``random`` runs, which is
 the fault of finding C7.
 
+C0 top draw
+-----------
+
+The first whole run of the C0 top drew its mutants over the C0 RTL and met
+both bars, with seven survivors. The released top bench builds no fixed
+sparse set in any engine, so five of them, all in the C0 picker, went
+unseen. The C0 top bench is therefore the released one with a C0 patch
+(``eco/c0``), which adds a phase to the end of ``one_engine`` and changes
+no released check. Each engine in turn serves two fixed sets alone, the
+sparse set of section Rates (one member in each of 32 groups, banks 1, 2
+and 3 repeating) and 16 groups of two members, with the generator held
+until every member is granted. While every member still owes segments,
+each frame of that engine is held at the MAC port to the overtake bound
+of section Bounds, to the return of a passed-over member within four
+frames, and to at most one member passed over at a time. The sparse set
+must reach 0.99 frames a cycle. Every frame is still compared with the
+reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - survivor
+     - change
+     - answer
+   * - top C0 4
+     - bit 27 of the shift-by-4 stage of the near search inverted, in
+       ``g_base[0]`` of engine 3
+     - caught by ``one_engine``: a frame passes over four members
+   * - top C0 10
+     - the constant 1 of a FIN's sequence increment made 0
+     - argument, as top 8: a closed record's sequence number never reaches a
+       descriptor
+   * - top C0 15
+     - bit 25 of the later group's position encoder never set, in engine 3
+     - caught by ``one_engine``: a frame passes over a member while another
+       is held
+   * - top C0 20
+     - the builder's ``desc_credit`` register left without its reset
+     - argument, as top 18: the stray credit reaches the arbiter while its
+       own reset holds, and the builder bench's ``reset`` run checks the
+       rule at the builder's pins
+   * - top C0 91
+     - the mask term inverted in the later group's allowed bit, in engine 2
+     - caught by ``one_engine``: after engine 2's pairs a frame differs from
+       the reference model
+   * - top C0 97
+     - one bit of the masked request held at 1 in the next group's mask, in
+       engine 3
+     - caught by ``one_engine``: a frame passes over 31 members
+   * - top C0 100
+     - the pair term inverted in the later group's allowed bit, in engine 1
+     - caught by ``one_engine``: engine 1's sparse set runs at 0.762 frames
+       a cycle
+
+Each of the five was also written by hand into a copy of the C0 RTL, in
+the named engine alone at the top, and failed the patched bench in
+``one_engine`` while passing every run of the released one. The mutation
+check of the C0 top on the patched bench (``signoff run
+signoff/mysid_tg_c0.toml --only mutants``, on the same draw) caught 28 of
+30 and 20 of 20, and left only top C0 10 and 20.
+
+What the phase does not cover: the order and rate checks work with one
+engine active, since the MAC port does not show an engine's rate while
+the others send. In the first five frames of a set the picker's pointer is
+unknown, so a frame far behind it is taken as a return. The form of C0 97
+with the second bit at position 3 and one bit in positions 0 to 1 is met
+by no set here. The set of pairs has no rate in the specification, so a
+lost pick there is only seen where it changes a frame, as for C0 91. The
+C0 engine bench prints the figures of its ``rates`` run without failing
+on them; the sign-off command's goals hold the sparse figure.
+
 RTL freeze
 ----------
 

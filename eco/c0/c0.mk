@@ -1,23 +1,23 @@
 # Revision C0 sources
 
-# The released RTL and benches stay as they are. C0's picker and its bench
-# are patches, applied here to a copy in the build folder.
+# The released RTL and benches stay as they are. C0's picker and its engine
+# and top benches are patches, applied here to a copy in the build folder.
 C0_SOURCES = build/c0_sources
 C0_PATCHES = $(wildcard eco/c0/*.patch)
-C0_PATCHED = rtl/engine tb/mysid_engine_tb.sv
+C0_PATCHED = rtl/engine tb/mysid_engine_tb.sv tb/mysid_tg_tb.sv
 
 .PHONY: c0-sources
 c0-sources: $(C0_SOURCES)/sources.done
 
 $(C0_SOURCES)/sources.key: FORCE
-	$(call content_key,$(wildcard rtl/engine/*.sv) tb/mysid_engine_tb.sv $(C0_PATCHES))
+	$(call content_key,$(wildcard rtl/engine/*.sv) $(filter tb/%,$(C0_PATCHED)) $(C0_PATCHES))
 
 $(C0_SOURCES)/sources.done: $(C0_SOURCES)/sources.key
 	@echo "C0 sources: applying $(notdir $(C0_PATCHES))"
 	rm -rf $(C0_SOURCES)/rtl $(C0_SOURCES)/tb
 	mkdir -p $(C0_SOURCES)/rtl $(C0_SOURCES)/tb
 	cp -r rtl/engine $(C0_SOURCES)/rtl/
-	cp tb/mysid_engine_tb.sv $(C0_SOURCES)/tb/
+	cp $(filter tb/%,$(C0_PATCHED)) $(C0_SOURCES)/tb/
 	for patch in $(C0_PATCHES); do \
 	  patch -p1 --no-backup-if-mismatch --forward -d $(C0_SOURCES) < $$patch || exit 1; \
 	done
