@@ -2039,12 +2039,16 @@ that sized the outline, because the outline stays as B0's. The own check
 of utilization fails on C0 for that reason. The clock tree is aimed at the
 B0 engine's mean insertion within 2 ps at SS and FF. With the A0 root
 buffer alone it came out 11 ps early at SS, so a small low-threshold
-buffer at the pin drives the A0 root buffer. The flow's report then puts
-the flops' mean 0.9 ps (SS) and 1.5 ps (FF) after the B0 engine's, with
-the constraints' port driver, and the views 3.2 and 2.6 ps after it from
-the pin without a driver (run record Engine C0 layout). One branch net of
-the tree reaches 60.2 ps on the sign-off command's extraction, 0.2 ps over
-the limit of every clock net.
+buffer at the pin drives the A0 root buffer. One branch buffer of the
+tree stands 40 to 46 um from two of its leaf buffers, and it is a BUFx16f
+rather than the tree builder's BUFx12f, so that the edge at those leaves
+stays within the 60 ps of every clock net (54.8 ps on the sign-off
+command's extraction). The flow's report puts the flops' mean 0.1 ps
+before the B0 engine's at SS and 1.1 ps after it at FF, with the
+constraints' port driver. The own check on the sign-off command's
+extraction puts it 2.3 ps before at SS and 0.2 ps after at FF, and the
+views 2.2 ps after at both corners, from the pin without a driver (run
+record Engine C0 layout).
 
 The C0 top is an ECO on the routed B0 top, run by the B0 ECO's script
 against the C0 engine's views and merged with the C0 engine's layout and

@@ -457,7 +457,7 @@ after detailed routing, and area is the die.
      - not read
      - 123.066 x 92
    * - mysid_engine_c0
-     - run 7 (run 9 the same): A0 root buffer behind a small one, kept
+     - run 7 (run 9 the same): A0 root buffer behind a small one, clock net 60.2 ps
      - routed, GDS (sign-off)
      - +42.1
      - 0
@@ -473,6 +473,15 @@ after detailed routing, and area is the die.
      - +7.4
      - not read
      - not read
+     - 123.066 x 92
+   * - mysid_engine_c0
+     - run 11: run 9 with the long branch buffer a BUFx16f, clock net 53.3 ps, kept
+     - routed, GDS (sign-off)
+     - +16.2
+     - 0
+     - +8.8
+     - not read
+     - 0
      - 123.066 x 92
    * - mysid_tg_c0
      - ECO on the routed B0 top with run 7's views (record Top C0 ECO)
