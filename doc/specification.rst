@@ -2052,11 +2052,12 @@ record Engine C0 layout).
 
 The C0 top is an ECO on the routed B0 top, run by the B0 ECO's script
 against the C0 engine's views and merged with the C0 engine's layout and
-the builder's B0 layout. The builder is the B0 builder, unchanged. The ECO
-added 8 cells and resized 7, and no trim of the partitions' branches was
-needed: the own check on the sign-off command's extraction puts the
-partitions' mean insertions 10.3 ps apart at SS and 14.5 ps at FF, against
-10.0 and 15.7 ps in B0 and the 16 ps share (run record Top C0 ECO).
+the builder's B0 layout. The builder is the B0 builder, unchanged. On the
+C0 engine of the release run of 1.3 the ECO added 10 cells and resized 10,
+and no trim of the partitions' branches was needed: the own check on the
+sign-off command's extraction puts the partitions' mean insertions
+9.5 ps apart at SS and 14.7 ps at FF, against 10.0 and 15.7 ps in B0 and the 16 ps share (run record
+Top C0 ECO).
 
 Model checking
 ==============

@@ -17,36 +17,43 @@ and the flow's report on the router's extraction gives:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - figure
      - B0
      - C0, first engine
-     - C0, built engine
+     - C0, engine run 7
+     - C0, engine run 11
    * - partition means apart, SS
      - 11.3 ps
      - 9.4 ps
      - 14.6 ps
+     - 13.6 ps
    * - partition means apart, FF
      - 14.3 ps
      - 14.1 ps
      - 11.7 ps
+     - 12.1 ps
    * - skew across the levels, SS
      - 58.9 ps
      - 58.4 ps
      - 63.5 ps
+     - 61.8 ps
    * - setup, hold
      - +57.7, +9.1 ps
      - +13.7, +9.1 ps
      - +10.8, +9.1 ps
+     - +16.4, +9.1 ps
    * - cells added, resized
      -
      - 7, 7
      - 8, 7
+     - 10, 10
 
 The first engine is the combinational picker of the plan with the A0 root
-buffer (engine run 1), and the built one the fair registered picker with
-its two root buffers (engine run 7). The partition means are those of the
+buffer (engine run 1), and the later ones the fair registered picker with
+its two root buffers (engine run 7), and with its long branch buffer
+resized (engine run 11, built in the release run of 1.3). The partition means are those of the
 views, from each partition's pin. The built engine's views put its flops
 3.2 ps later than B0's at SS, which moves the engines away from the
 builder at SS and toward it at FF.
@@ -60,46 +67,61 @@ The top's repeaters to its own ``scan_out`` port then leave about 11 ps.
 Whole run
 ---------
 
-The whole run of the C0 top (``signoff run signoff/mysid_tg_c0.toml
---record``), with the C0 engine's and the builder's B0 whole runs beside
-it, gave SIGNOFF PASS, with 30 checks passed and antenna, rebuilt views,
-faults and the record not applicable. Its setup slack is +11.1 ps and its
-hold slack +9.1 ps, against +56.9 and +9.1 ps in B0. The ECO changed 15 of
-the B0 top's 23,073 instances, 0.07% against the 3% share. The mutation
-check met both bars, but seven mutants of its two draws survived: four
-in the C0 picker's new logic, one in the picker's position encoder, one
-in the engine's FIN sequence number and one in the builder's CRC reset. The top bench does not reach them, and they have no better test
-yet. The own checks on the sign-off command's extraction give:
+The first whole run of the C0 top (``signoff run signoff/mysid_tg_c0.toml
+--record``), on engine run 7's views and layout, gave SIGNOFF PASS, with
+30 checks passed and antenna, rebuilt views, faults and the record not
+applicable. Its setup slack was +11.1 ps and its hold slack +9.1 ps,
+against +56.9 and +9.1 ps in B0, and its ECO changed 15 of the B0 top's
+23,073 instances. The mutation check met both bars with seven survivors:
+five in the C0 picker, one in the engine's FIN sequence number and one in
+the builder's CRC reset. The C0 top bench now catches the five picker
+mutants (specification, section C0 top draw).
+
+In the release run of 1.3, on engine run 11, the whole run passed every
+check but the record: the ECO changed 20 instances (10 added, 10
+resized), 0.087% of the top, where 0.065% was recorded, and the record
+allows 2% of the figure. Its setup slack is +15.9 ps and its hold slack
++9.1 ps, and its levels check passed on the C0 engine's repeated run. That
+run's bench was the released top bench, so the same seven mutants
+survived, with 26 of 30 and 17 of 20 caught. The own checks on the
+sign-off command's extraction give:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - figure
-     - C0
+     - C0, engine run 7
+     - C0, engine run 11 (release run)
      - limit or share
    * - flat setup at SS, hold at FF
      - +33.9, +8.8 ps
+     - +16.2, +8.8 ps
      - 0
    * - partitions' means apart, SS and FF
      - 10.3, 14.5 ps
+     - 9.5, 14.7 ps
      - 16 ps
    * - top's own flops, SS and FF
      - 17.1, 16.2 ps
+     - 17.0, 16.2 ps
      - 26 ps
    * - latest insertion, SS and FF
      - 538.3, 320.6 ps
+     - 535.9, 320.6 ps
      - 595 ps
    * - skew across the levels, SS and FF
      - 56.6, 51.0 ps
+     - 57.1, 51.0 ps
      - 100 ps
    * - worst clock net at SS
      - 51.9 ps on the top's own nets, 60.2 ps in each engine
+     - 51.9 ps on the top's own nets, 54.8 ps in each engine
      - 60 ps
    * - worst data net at SS
      - 79.4 ps
+     - 85.3 ps
      - 90 ps
 
-The engines' branch net over the clock-net limit is the one of run record
-Engine C0 layout. Every path through an SRAM rests on its typical-only
-model, so those slacks are estimates.
+Every path through an SRAM rests on its typical-only model, so those
+slacks are estimates.

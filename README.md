@@ -12,25 +12,23 @@ three levels: the top `mysid_tg`, four copies of the hardened engine
 
 ![Routed top level](runs/mysid_tg_route.png)
 
-Release 1.2 delivers both revisions of every level: A0, and B0, an ECO of
-the routed A0 databases that raises the hold uncertainty to 10 ps and cuts
-the data-net transition limit to 90 ps. It is tagged `v1.2`.
+Release 1.3 delivers three revisions: A0; B0, an ECO of the routed A0
+databases that raises the hold uncertainty to 10 ps and cuts the data-net
+transition limit to 90 ps; and C0, derived from B0, which changes the
+engine's picker. A second group ahead takes an engine's sparse eligible set
+from 0.762 to 1.000 descriptors a cycle, and a fair pass-over serves every
+eligible connection, which A0 and B0 do not in some fixed sets (design
+review C7). Release 1.3 is tagged `v1.3`.
 
-In the release run of 1.2 every level of both revisions gives SIGNOFF PASS in a whole run of the
-sign-off command, and every own check passes, so the summary of the run
-reads "SIGNED OFF: every step passed". The design is **signed off**. The
-builder's own flops keep to their share of the skew table since this
-release, and one limit stays open in the specification: an engine with a
-sparse eligible set serves about 0.73 descriptors a cycle (see Status).
-
-Revision C0, derived from B0, changes the engine's picker. A second group
-ahead takes the sparse set from 0.762 to 1.000 descriptors a cycle, and a
-fair pass-over serves every eligible connection, which A0 and B0 do not in
-some fixed sets (design review C7). C0 is built and checked here, from
-whole runs of the sign-off command and the own checks on layouts built
-with the settings of commit `48c16a0`, but it has had no release run, two
-own checks fail on it, and it is **not signed off** (see Status, Revision
-C0).
+In the release run of 1.3 every level of A0 and B0 gives SIGNOFF PASS in a
+whole run of the sign-off command and every own check of theirs passes, as
+in release 1.2, so A0 and B0 stay **signed off** with the same figures. C0
+is **not signed off**. Its engine gives SIGNOFF PASS (after one step was
+repeated, see Release run), and its top passes every check but the record
+of its figures, whose ECO share moved. Every own check of C0 passes but one:
+the C0 engine's cells fill 63.7% of its rows against the 54% target within
+3 points, which its frozen outline cannot meet (a row of
+`signoff/pending`). The summary of the run reads "NOT SIGNED OFF: 1 failed, 1 open".
 
 ## Releases
 
@@ -39,41 +37,57 @@ commit that its figures come from.
 
 | release | figures from | tag | changes since the release before |
 |---|---|---|---|
+| 1.3 | `aabb23c`, release run of 2026-12-22 02:05 UTC, with the C0 engine's record rows of `a7f83b5` | `v1.3` | Revision C0: the engine's picker takes a second group ahead and passes over connections fairly (specification, section Revision C0), as a patch of the RTL and of the engine and top benches in `eco/c0`, with a new layout of the engine on B0's floorplan and an ECO of the routed B0 top. C0's engine tree gives one long branch a larger buffer, which keeps every clock net within 60 ps (run record Engine C0 layout). The insertion shares are derived again from the measured trees. The C0 top bench holds fixed sets in each engine to the picker's bounds and catches the picker mutants that survived the top's draw. The sign-off summary shows an own check that fails under a row of `signoff/pending` as open, and the timing summary covers C0. Clock cells are counted by threshold. A0 and B0 are unchanged. |
 | 1.2 | `dadc769`, release run of 2026-12-21 17:01 UTC | `v1.2` | The builder's flops kept to their 28 ps share and its SRAMs to their 20 ps lead, which release 1.1 missed: each level's clock tree is now trimmed on the global routes and again on its routed extraction, the builder's SRAM clock buffers are sized to their aim and its tree has a fast root buffer beside its clock pin, and the builder's tree holds its wires and leaf clusters as the top's does (run record Builder clock branches). The top's register tree is trimmed the same way, and its partition branches are trimmed to bring the partitions level at both corners (run record Top clock trim). The flow's stage reports take their wire estimates from the extraction rules, list every clock branch, and say whether the shares are met. The top's routed repair moved into `tools/`. |
 | 1.1 | `8c80158`, release run of 2026-12-21 11:36 UTC | `v1.1` | The top's register tree holds its wires between cells to 60 um and its leaf clusters to 20 um across (run record Top register tree). The builder's MAC output registers stand next to their pins, with a lane for the port buffers, and the MAC outputs are budgeted at 500 ps with the builder's clock lag (run record MAC output margin). An own check of every clock net at 60 ps. Better tests or written arguments for every surviving mutant. `make signoff` in lanes of pinned threads, with the peak memory of every step and the pictures drawn as a step of their own. |
 | 1.0 | `919a239`, release run of 2026-12-21 00:15 UTC | `v1.0` at `31bcda7` | First release of A0 and B0 of every level. |
 
-Releases 1.0 and 1.1 stay buildable at their commits.
+Releases 1.0 to 1.2 stay buildable at their commits.
 
 ## Release run
 
-`make signoff` ran on a clean checkout of commit `dadc769` with an empty
-build folder, started 2026-12-21 17:01 UTC, with no step run by hand. It
-took 2 h 52 min (17:01 to 19:53 UTC) on a 15-core, 48 GB machine that replaced the one of
-releases 1.0 and 1.1, so its times do not compare with theirs. The six
-whole runs took 996 s (engine), 1,967 s (builder), 6,420 s (top), 1,007 s,
-1,855 s and 5,171 s (B0), and the top's A0 and B0 runs overlapped for
-81 minutes. The largest step peaks were 18.1 GB (builder B0), 16.0 GB (builder A0), 16.0 GB (top B0),
-14.1 GB (top A0) and 6.3 GB (engine A0).
+`make signoff` ran on a clean checkout of commit `aabb23c` with an empty
+build folder, started 2026-12-22 02:05 UTC, and ended at 06:55 UTC after 4 h 50 min, on the
+15-core, 48 GB machine of release 1.2. The whole runs took 1,167 s
+(engine), 2,292 s (builder) and 7,363 s (top) in A0, 1,238 s, 2,420 s and
+5,598 s in B0, and 1,537 s (engine, first run), 1,455 s (engine, repeated)
+and 3,635 s (top, at `-j 12`) in C0. The largest step peaks were 18.5 GB
+(builder B0), 17.6 GB (top C0), 15.4 GB (top B0 and builder A0) and
+14.1 GB (top A0). The top's whole runs spend most of their time in DRC and
+in the single-threaded LVS trace (2,180 s of the C0 top's run). For parts
+of the run other work shared the machine: the C0 engine's whole run with
+`--record` (03:05 to 03:35 UTC), CI (04:12 to 04:28 UTC), the C0 top bench's
+mutation check at three threads, and a whole run of the C0 top with
+`--record` (06:15 to 06:30 UTC, stopped unfinished).
+
+The C0 top's whole run failed its record check alone: its ECO changed 20
+instances (0.087%) where the run recorded in `runs/signoff.csv` changed
+15 (0.065%), outside the 2% that the record allows, because the C0
+engine's views changed with its branch buffer. Its levels check passed on
+the repeated C0 engine run. The summary counts that run as failed.
+
+One step was repeated by hand. The C0 engine's whole run failed only its
+record check (setup slack +16.2 ps against the +42.1 ps recorded, and wire
+length 2.0% over), because its rows in `runs/signoff.csv` came from the
+layout before the branch buffer's resize. A whole run with `--record` on a
+layout with the same final DEF renewed them (commit `a7f83b5`). That file
+was copied into the release run's checkout, and the C0 engine's whole run
+was repeated in the same folder, at 03:36 UTC, before any C0 own check or
+the C0 top's run began. It gave SIGNOFF PASS with every figure as before.
+The summary shows the repeated run; the first run's log is kept beside it
+in the build folder.
+
 `runs/signoff/` holds excerpts of each whole run and the summary of every
 step, `runs/signoff.csv` the recorded figures, and `runs/timing_summary.rst`
 the timing per level, revision, mode and corner. The pictures in `runs/`
 were drawn from the layouts of this run.
 
-The summary reads "SIGNED OFF: every step passed".
-
-Before this run, the figures of `runs/signoff.csv` were renewed with the
-sign-off command's `--record` on the same layouts (built apart with the
-same settings, and the same databases came out again here), from its placement, routing, parasitics, slack and power checks
-for the partitions and without power for the top, since a run of the
-top's checks alone reads no partition power. The top's recorded power is
-release 1.1's, and the record check of this run took it within 2%.
-
 ## Targets and results
 
-Every figure comes from the release run of 1.2. Figures that rest on the
-SRAMs' typical-only model (every path through an SRAM and every power
-figure) are estimates.
+Every figure comes from the release run of 1.3. The A0 and B0 layouts came
+out as in release 1.2 and every figure of theirs is the same. Figures that
+rest on the SRAMs' typical-only model (every path through an SRAM and every
+power figure) are estimates.
 
 A0:
 
@@ -117,30 +131,30 @@ B0, with hold uncertainty 10 ps and 90 ps on data nets:
 | skew shares | 28, 16, 26 ps | met | met; SRAM leads 5.1 to 11.1 ps SS | 10.0, 17.1 ps SS; 15.7, 16.2 ps FF | `make check-clock-insertion REVISION=b0` |
 | macro places and power grid against A0 | unchanged | unchanged | unchanged | unchanged | `make check-frozen-b0` |
 
-C0, with B0's limits, from whole runs and own checks on layouts built at
-commit `48c16a0` (no release run):
+C0, with B0's limits. The builder is B0's.
 
 | target | limit | engine | top | run |
 |---|---|---|---|---|
-| whole sign-off run | SIGNOFF PASS | PASS | PASS | `runs/signoff/mysid_engine_c0.txt`, `runs/signoff/mysid_tg_c0.txt` |
+| whole sign-off run, with the frozen check against B0 | SIGNOFF PASS | PASS (repeated once, see Release run) | **FAIL on its record check alone** (ECO share, see Release run); every other check passes | `runs/signoff/` |
 | sparse set, banks 1, 2, 3 | at least 0.99 a cycle | 1.000 (A0 and B0: 0.762) | | C0 engine bench `+test=rates` |
 | other rows of the rate table | each at least its 1.2 figure | all met; four in one bank 0.625 (1.2: 0.600) | | C0 engine bench `+test=rates` |
-| no connection starved, bounds of the specification | overtaken by at most E + 5, passed-over within 4 | met in every run (worst E + 4, 4) | | C0 engine bench, every run |
+| no connection starved, bounds of the specification | overtaken by at most E + 5, passed-over within 4 | met in every run (worst E + 4, 4) | sparse sets and pairs in each engine: met | C0 engine bench, every run; C0 top bench `+test=one_engine` |
 | picker paths at synthesis | 700 ps | +20.0 ps | | run record C0 picker |
-| mean insertion against the B0 engine, SS and FF | within 2 ps | +0.9, +1.5 ps with the port driver; +3.2, +2.6 ps from the pin | | flow report, views (run record Engine C0 layout) |
-| setup slack at SS | at least 0 | +42.1 ps | +11.1 ps | whole runs |
-| hold slack at FF, 10 ps uncertainty | at least 0 | +9.3 ps | +9.1 ps | whole runs |
-| flat timing across the levels | at least 0 | | +33.9 ps setup at SS, +8.8 ps hold at FF | `make check-flat-timing REVISION=c0` |
-| partition mismatch, top's own flops | 16, 26 ps | | 10.3 ps SS, 14.5 ps FF (B0: 10.0, 15.7); own flops 17.1 ps SS, 16.2 ps FF | `make check-clock-insertion REVISION=c0` |
-| insertion and skew across the levels | 595 ps, 100 ps | | 538.3 ps and 56.6 ps at SS, 320.6 ps and 51.0 ps at FF | `make check-clock-insertion REVISION=c0` |
-| flop spread, SRAM lead | 28 ps, 20 ps | 20.0 ps SS, 17.3 ps FF; SRAM leads 5.5 to 8.5 ps SS, -2.5 to 0.2 ps FF | | `make check-clock-insertion REVISION=c0` |
-| clock transition on every clock net | 60 ps | **60.2 ps, not met** (one branch net) | 51.9 ps on its own nets; **60.2 ps flat through each engine, not met** | `make check-clock-nets REVISION=c0` |
-| data transition | 90 ps | 82.4 ps | 79.4 ps | `make check-b0-counts REVISION=c0` |
-| hold buffers, SLVT cells | under 10%, at most 25% | 3.1%, 0% | 3.1%, 0% | `make check-cell-mix REVISION=c0` |
-| utilization after placement | 54% within 3 points | **63.7%, not met** | | `make check-utilization REVISION=c0` |
-| instances changed by the top's ECO | at most 3% | | 15 (8 added, 7 resized), 0.07% | whole run, goals |
+| mean insertion against the B0 engine, SS and FF | within 2 ps | -0.1, +1.1 ps in the flow's report; -2.3, +0.2 ps in the own check; +2.2, +2.2 ps from the pin in the views | | run record Engine C0 layout |
+| setup slack at SS | at least 0 | +16.2 ps | +15.9 ps | whole runs |
+| hold slack at FF, 10 ps uncertainty | at least 0 | +8.8 ps | +9.1 ps | whole runs |
+| flat timing across the levels | at least 0 | +16.2 ps setup at SS, +8.8 ps hold at FF | +16.2 ps setup at SS, +8.8 ps hold at FF | `make check-flat-timing REVISION=c0` |
+| partition mismatch, top's own flops | 16, 26 ps | | 9.5 ps SS, 14.7 ps FF (B0: 10.0, 15.7); own flops 17.0 ps SS, 16.2 ps FF | `make check-clock-insertion REVISION=c0` |
+| insertion and skew across the levels | 595 ps, 100 ps | 304.0 ps and 22.8 ps at SS, 167.4 ps and 19.8 ps at FF | 535.9 ps and 57.1 ps at SS, 320.6 ps and 51.0 ps at FF | `make check-clock-insertion REVISION=c0` |
+| flop spread, SRAM lead | 28 ps, 20 ps | 22.8 ps SS, 19.8 ps FF; SRAM leads 5.6 to 6.9 ps SS, -3.2 to 0.0 ps FF | | `make check-clock-insertion REVISION=c0` |
+| clock transition on every clock net | 60 ps | 54.8 ps | 51.9 ps on its own nets, 54.8 ps flat through each engine | `make check-clock-nets REVISION=c0` |
+| data transition | 90 ps | 73.4 ps | 85.3 ps | `make check-b0-counts REVISION=c0` |
+| hold buffers, SLVT cells | under 10%, at most 25% | 3.0%, 0% | 3.1%, 0% | `make check-cell-mix REVISION=c0` |
+| utilization after placement | 54% within 3 points | **63.7%, not met** (row of `signoff/pending`) | | `make check-utilization REVISION=c0` |
+| instances changed by the top's ECO | at most 3% | | 20 (10 added, 10 resized), 0.09% | whole run, goals |
 | outline, pins, macro places and power grid against B0 | unchanged | unchanged | unchanged | whole runs (frozen), `make check-frozen-c0` |
 | scan shift through every chain, four-state reset | pass | pass | pass | `make scan-mysid_engine REVISION=c0` and the others |
+| synthesized cells, power at the workload (estimate) | 25,240 / 20,000 ceiling | 14,917, 28.4 mW | 14,220 (the top's own), 171.2 mW | whole runs |
 
 `CONNECTIONS` stays at 1,024: the engine synthesizes to about 12,600 cells
 at 1,024 connections and 8,400 at 512, so no setting in the accepted range
@@ -181,7 +195,10 @@ Closed:
   `make fault-timing-summary`).
 - Hand-off views of every level and revision (`make handoff`) and the
   timing summary (`make timing-summary`).
-- CI (`.ci/run`, which runs `make ci`) took 6 min 23 s on a clean clone at commit `78e934c`, whose checks the release content shares, and with the C0 engine's checks 13 min 49 s at commit `48c16a0`, while whole runs loaded the machine, and 8 min 22 s at commit `a12ee56`.
+- CI (`.ci/run`, which runs `make ci`) took 6 min 23 s on a clean clone at
+  commit `78e934c` before C0, and with the C0 engine's checks 15 min 30 s at
+  commit `211dacc`, whose checks the release content shares, while the
+  release run loaded the machine.
 
 Closed in release 1.2:
 
@@ -252,10 +269,9 @@ Weaknesses:
   538.4 ps.
 - Every clock tree mixes thresholds, because the trims swap cells between
   their regular and low-threshold twins. Clock cells by threshold
-  (`make check-clock-nets` on the router's extraction of the layouts
-  rebuilt here with the release's settings, and the C0 engine's): engine 171 regular and 3 low, builder 54
-  regular and 879 low, the top's own 63 regular and 1,175 low, and the C0
-  engine 123 regular and 10 low. The engines' trees are regular and the
+  (`make check-clock-nets` in the release run of 1.3): engine 171 regular
+  and 3 low, builder 54 regular and 879 low, the top's own 63 regular and 1,175 low, and
+  the C0 engine 119 regular and 14 low. The engines' trees are regular and the
   builder's and the top's low, and the two flavours slow down differently
   from FF to SS (the builder's insertion by 1.70 times, the engines' by
   1.90). The partition mismatch and the skew are signed at SS and FF only;
@@ -267,11 +283,12 @@ Weaknesses:
 ### Revision C0
 
 C0 is derived from B0 and keeps B0's limits. Its RTL and bench change is a
-pair of patches in `eco/c0/` that `make c0-sources` applies to a copy in
-`build/c0_sources`, so `rtl/` and `tb/` stay as released and A0 and B0
-build from them unchanged. The builder is B0's, unchanged.
+set of patches in `eco/c0/` (the engine RTL, the engine bench and the top
+bench) that `make c0-sources` applies to a copy in `build/c0_sources`, so
+`rtl/` and `tb/` stay as released and A0 and B0 build from them unchanged.
+The builder is B0's, unchanged.
 
-Closed:
+Closed in release 1.3:
 
 - The pick rule, the bounds and the rate table in the specification
   (section Revision C0), design review rows C1 to C7, and the interface and
@@ -286,56 +303,68 @@ Closed:
 - The C0 engine bench: every released run plus `rates` and `swaps`, with
   both bounds asserted at the ports in every run, and every mutant of the
   C0 engine's draw caught.
+- The C0 top bench: the released runs, with fixed sparse sets and pairs in
+  each engine at the end of `one_engine`, held at the MAC port to both
+  bounds and the sparse rate. It catches the five picker mutants that
+  survived the C0 top's first draw; the mutation check on the same draw
+  then caught 28 of 30 and 20 of 20, and the two left have the written
+  arguments of top 8 and top 18 (specification, section C0 top draw). The
+  release run's whole run of the C0 top used the bench before this phase
+  was added: it caught 26 of 30 and 17 of 20, against bars of 85% and 70%,
+  and the same seven survived.
+- Every clock net of the C0 engine within 60 ps: 54.8 ps at worst, after
+  its long branch buffer became a BUFx16f. The earlier 60.2 ps came from
+  two leaf buffers 40 to 46 um from their driver, and the step of the
+  earlier attempts read the edge at the driver's output (run record Engine
+  C0 layout).
 - The C0 engine laid out anew on the B0 floorplan (run record Engine C0
   layout) and the C0 top as an ECO on the routed B0 top (run record Top C0
   ECO), with their configurations, frozen checks against B0, own checks,
-  simulations, pictures, hand-off views and steps in `make signoff`.
+  simulations, pictures, hand-off views, the timing summary and steps in
+  `make signoff`.
 
 Open:
 
-- C0 is not signed off. Two own checks fail on it, each after three
-  attempts, and no `make signoff` that includes C0 has run on a clean
-  checkout, so release 1.3 is not stated or tagged.
-- Not met: one branch net of the C0 engine's clock tree reaches 60.2 ps on
-  the sign-off command's extraction, 0.2 ps over the 60 ps limit of every
-  clock net (`make check-clock-nets REVISION=c0`, at the engine and flat in
-  the top). A smaller root buffer beside the tree drove the root net at
-  66.0 ps; the A0 root buffer leaves this branch at 60.2 ps; low-threshold
-  drivers for the slowest nets pushed the flop spread to 31.8 ps against
-  its 28 ps share (run record Engine C0 layout). The layout tool's timing
-  of the same net read 48.0 ps, 11 ps under the own check's, and the cause
-  was not found.
-- Not met: the C0 engine's cells fill 63.7% of its rows after placement,
-  against the 54% target within 3 points (`make check-utilization
-  REVISION=c0`). The plan keeps the B0 outline, sized for A0's 51.9%, and
-  the picker adds 2,098 cells where the plan estimated 800. The
-  combinational form placed 65.1%, and the registered one of the plan's
-  rule would save 476 synthesized cells against the built one but
-  starves connections (run record C0 picker).
-- The record rows of the C0 engine and top in `runs/signoff.csv` come from
-  the whole runs with `--record` listed above, so those runs did not judge
-  the record check.
-
+- Not met, a row of `signoff/pending`: the C0 engine's cells fill 63.7% of
+  its rows after placement, against the 54% target within 3 points (`make
+  check-utilization REVISION=c0`). The plan keeps the B0 outline, sized for
+  A0's 51.9%, and the picker adds 2,098 synthesized cells where the plan
+  estimated 800. Three forms missed: the combinational picker of the
+  plan's rule placed 65.1%, the combinational picker with the fair
+  pass-over missed 700 ps at synthesis, and the registered one built here
+  places 63.7%. The registered form of the plan's rule would save 476
+  synthesized cells but starves connections (run record C0 picker).
+- Not met in the release run: the C0 top's whole run failed its record
+  check alone. Its ECO changed 20 of the B0 top's instances (0.087%)
+  where the recorded run changed 15 (0.065%), because the C0 engine's
+  views changed with its branch buffer, and the record allows 2% of the
+  figure. Every other check, the levels check on the repeated C0 engine
+  run included, passed, with setup +15.9 ps and hold +9.1 ps. The
+  rows were not renewed here: a whole run with `--record` of the C0 top
+  was started after the release run's and stopped unfinished, to leave the
+  machine to the release run's last own checks.
 Weaknesses:
 
 - The C0 picker adds 2,098 synthesized cells to the engine, against about
-  800 in the plan, and the engine's cells fill 63.7% of its frozen outline.
+  800 in the plan.
+- The C0 engine's setup slack is +16.2 ps, against +42.1 ps before its
+  branch buffer was resized. Its worst path ends at a picker flop under
+  that branch, whose clock the larger buffer brings earlier; the share of
+  a different repair in the loss was not measured.
+- The C0 engine's mean insertion lies within 2 ps of B0's in the flow's
+  report (-0.1 ps at SS, +1.1 ps at FF), but 2.3 ps early at SS in the own
+  check on the sign-off command's extraction, and 2.2 ps late at both
+  corners measured from its pin without a driver, as the top's views give
+  it.
 - The second group ahead is unknown after a swap until P2 stays in its
   group for a cycle, so a chain of switches after a reset can lose a slot
   (model counterexample, specification section Revision C0).
-- The bound of E + 5 descriptors of others rests on the bench's runs and
+- The bound of E + 5 descriptors of others rests on the benches' runs and
   the model's sets, not on a proof for every set.
-- The engine's tree lies within 2 ps of B0's with the port driver of the
-  constraints, but 3.2 ps (SS) and 2.6 ps (FF) later measured from its pin
-  without a driver, as the top's views give it.
-- The C0 top's mutation draws met their bars but left seven survivors:
-  five in the C0 picker, one in the engine's FIN sequence number and one in
-  the builder's CRC reset, which the top bench does not reach. They have
-  no better test yet (run record Top C0 ECO).
-- The timing summary (`runs/timing_summary.rst`) covers A0 and B0 only.
-- Every C0 figure comes from runs made by hand at commit `48c16a0`, not from
-  `make signoff` on a clean checkout; the C0 steps of `make signoff` have
-  not yet run as a whole.
+- The C0 top bench's order and rate checks work with one engine active at a
+  time, and accept a frame far behind the pointer as a return in the first
+  five frames of a set. The C0 engine bench prints its rate figures without
+  failing on them; the sign-off command's goals hold the sparse figure.
 
 ## Using the repository
 
@@ -388,15 +417,22 @@ since the top floorplan's key includes it.
 | lane | threads | steps |
 |---|---|---|
 | builder | 6 | builder layout, builder A0 run (`-j 6`), top A0 run (`-j 6`), the top's A0 own checks in three chains |
-| layout | 4 | engine layout, views, top layout, partition ECO, top ECO, C0 top ECO, engine B0 run (`-j 4`), then with the engine lane's threads the builder B0 run (`-j 8`), the top B0 run (`-j 8`) and the top C0 run (`-j 8`), the top's B0 and C0 own checks in three chains each |
+| layout | 4 | engine layout, views, top layout, partition ECO, top ECO, C0 top ECO, engine B0 run (`-j 4`), then with the engine lane's threads the builder B0 run (`-j 8`), the top B0 run (`-j 8`), then with the builder lane's threads too the top C0 run (`-j 12`), the top's B0 and C0 own checks in three chains each |
 | engine | 4 | engine A0 run (`-j 4`), C0 engine layout, C0 engine run (`-j 4`) |
 | check | 1 | simulations, the bad-input cases, pictures, hand-off views, the partitions' own checks of every revision |
 
-The C0 steps were added after the release run of 1.2 and have not yet run
-within `make signoff`; the plan below does not include them. They add
-about 12 minutes of layout and 20 minutes of whole run on the engine lane,
-and a whole run of the top of about 90 minutes on the layout lane, from
-the runs made by hand.
+The C0 steps first ran within `make signoff` in the release run of 1.3.
+The C0 engine's layout and whole run fill the engine lane's idle time,
+and the C0 top's whole run comes last on the layout lane, when the builder
+lane has ended, so it takes 12 threads. The plan below was made for
+release 1.2 and does not include C0; the release run of 1.3 gives the
+times with it (see Release run).
+
+The summary shows a whole run as OPEN where every failed check is a row of
+`signoff/pending`, and an own check as OPEN where it exits with a failure
+and `signoff/pending` has a row whose key is the step's name or its start
+up to a hyphen. A row of that form under which no step fails fails the
+summary. Only a summary with no FAIL and no OPEN reads "SIGNED OFF".
 
 The top's whole run of a revision starts only when both partitions' runs of
 that revision are done, because its levels check reads their reports. The
