@@ -109,7 +109,7 @@ mysid_tg_c0,bench_mac_gbps,544.1
 mysid_tg_c0,cell_area_um2,4395.11
 mysid_tg_c0,core_area_um2,94246.1
 mysid_tg_c0,die_area_um2,95895.7
-mysid_tg_c0,eco_share,0.000650111
+mysid_tg_c0,eco_share,0.000866814
 mysid_tg_c0,excepted_endpoints,2200
 mysid_tg_c0,exceptions,9
 mysid_tg_c0,hold_slack_ns,0.009085
