@@ -185,6 +185,10 @@ whole run with ``--record`` on a layout with the same final DEF gave
 SIGNOFF PASS with the same figures and renewed the rows, and the release
 run's step was repeated on them and passed with 30 checks.
 
+In the release run of 1.3.1 (commit ``40fe4ac``) run 11's layout came out
+with the same figures and the C0 engine's whole run gave SIGNOFF PASS with
+30 checks at its first run, in 1,407 s.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22

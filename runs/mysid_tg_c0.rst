@@ -84,7 +84,15 @@ allows 2% of the figure. Its setup slack is +15.9 ps and its hold slack
 +9.1 ps, and its levels check passed on the C0 engine's repeated run. That
 run's bench was the released top bench, so the same seven mutants
 survived, with 26 of 30 and 17 of 20 caught. The own checks on the
-sign-off command's extraction give:
+sign-off command's extraction give the figures below.
+
+The row was renewed from that layout with a run of the frozen, bench and
+goals checks with ``--record`` (commit ``40fe4ac``). In the release run of
+1.3.1 on that commit the C0 top's whole run gave SIGNOFF PASS with 31
+checks passed, on the same layout: 20 instances changed (0.087%), setup
++15.9 ps, hold +9.1 ps, and the C0 top bench with its fixed sets caught 28
+of 30 and 20 of 20 mutants, with top C0 10 and top C0 20 surviving
+(specification, section C0 top draw). The own checks give:
 
 .. list-table::
    :header-rows: 1

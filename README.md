@@ -18,17 +18,18 @@ transition limit to 90 ps; and C0, derived from B0, which changes the
 engine's picker. A second group ahead takes an engine's sparse eligible set
 from 0.762 to 1.000 descriptors a cycle, and a fair pass-over serves every
 eligible connection, which A0 and B0 do not in some fixed sets (design
-review C7). Release 1.3 is tagged `v1.3`.
+review C7). Release 1.3 is tagged `v1.3`, and its release run on commit
+`40fe4ac` is tagged `v1.3.1`.
 
-In the release run of 1.3 every level of A0 and B0 gives SIGNOFF PASS in a
-whole run of the sign-off command and every own check of theirs passes, as
-in release 1.2, so A0 and B0 stay **signed off** with the same figures. C0
-is **not signed off**. Its engine gives SIGNOFF PASS (after one step was
-repeated, see Release run), and its top passes every check but the record
-of its figures, whose ECO share moved. Every own check of C0 passes but one:
-the C0 engine's cells fill 63.7% of its rows against the 54% target within
-3 points, which its frozen outline cannot meet (a row of
-`signoff/pending`). The summary of the run reads "NOT SIGNED OFF: 1 failed, 1 open".
+In the release run of 1.3.1 (commit `40fe4ac`) every level of A0, B0 and C0
+gives SIGNOFF PASS in a whole run of the sign-off command, with no step
+repeated, and every own check of A0 and B0 passes, so A0 and B0 stay
+**signed off** with the figures of release 1.2. C0 is **not signed off**:
+its engine and its top give SIGNOFF PASS, and every own check of C0
+passes but one. The C0 engine's cells fill 63.7% of its rows against the
+54% target within 3 points, which its frozen outline cannot meet (a row
+of `signoff/pending`). The summary of the run reads "NOT SIGNED OFF: 0
+failed, 1 open".
 
 ## Releases
 
@@ -37,6 +38,7 @@ commit that its figures come from.
 
 | release | figures from | tag | changes since the release before |
 |---|---|---|---|
+| 1.3.1 | `40fe4ac`, release run of 2026-12-22 09:12 UTC | `v1.3.1` | The C0 top's recorded ECO share renewed from the release layout (20 instances, 0.087%), on which its record check had failed in the release run of 1.3. The C0 engine's record rows were already those of its final layout. No design, bench or flow change. |
 | 1.3 | `aabb23c`, release run of 2026-12-22 02:05 UTC, with the C0 engine's record rows of `a7f83b5` | `v1.3` | Revision C0: the engine's picker takes a second group ahead and passes over connections fairly (specification, section Revision C0), as a patch of the RTL and of the engine and top benches in `eco/c0`, with a new layout of the engine on B0's floorplan and an ECO of the routed B0 top. C0's engine tree gives one long branch a larger buffer, which keeps every clock net within 60 ps (run record Engine C0 layout). The insertion shares are derived again from the measured trees. The C0 top bench holds fixed sets in each engine to the picker's bounds and catches the picker mutants that survived the top's draw. The sign-off summary shows an own check that fails under a row of `signoff/pending` as open, and the timing summary covers C0. Clock cells are counted by threshold. A0 and B0 are unchanged. |
 | 1.2 | `dadc769`, release run of 2026-12-21 17:01 UTC | `v1.2` | The builder's flops kept to their 28 ps share and its SRAMs to their 20 ps lead, which release 1.1 missed: each level's clock tree is now trimmed on the global routes and again on its routed extraction, the builder's SRAM clock buffers are sized to their aim and its tree has a fast root buffer beside its clock pin, and the builder's tree holds its wires and leaf clusters as the top's does (run record Builder clock branches). The top's register tree is trimmed the same way, and its partition branches are trimmed to bring the partitions level at both corners (run record Top clock trim). The flow's stage reports take their wire estimates from the extraction rules, list every clock branch, and say whether the shares are met. The top's routed repair moved into `tools/`. |
 | 1.1 | `8c80158`, release run of 2026-12-21 11:36 UTC | `v1.1` | The top's register tree holds its wires between cells to 60 um and its leaf clusters to 20 um across (run record Top register tree). The builder's MAC output registers stand next to their pins, with a lane for the port buffers, and the MAC outputs are budgeted at 500 ps with the builder's clock lag (run record MAC output margin). An own check of every clock net at 60 ps. Better tests or written arguments for every surviving mutant. `make signoff` in lanes of pinned threads, with the peak memory of every step and the pictures drawn as a step of their own. |
@@ -46,46 +48,36 @@ Releases 1.0 to 1.2 stay buildable at their commits.
 
 ## Release run
 
-`make signoff` ran on a clean checkout of commit `aabb23c` with an empty
-build folder, started 2026-12-22 02:05 UTC, and ended at 06:55 UTC after 4 h 50 min, on the
-15-core, 48 GB machine of release 1.2. The whole runs took 1,167 s
-(engine), 2,292 s (builder) and 7,363 s (top) in A0, 1,238 s, 2,420 s and
-5,598 s in B0, and 1,537 s (engine, first run), 1,455 s (engine, repeated)
-and 3,635 s (top, at `-j 12`) in C0. The largest step peaks were 18.5 GB
-(builder B0), 17.6 GB (top C0), 15.4 GB (top B0 and builder A0) and
-14.1 GB (top A0). The top's whole runs spend most of their time in DRC and
-in the single-threaded LVS trace (2,180 s of the C0 top's run). For parts
-of the run other work shared the machine: the C0 engine's whole run with
-`--record` (03:05 to 03:35 UTC), CI (04:12 to 04:28 UTC), the C0 top bench's
-mutation check at three threads, and a whole run of the C0 top with
-`--record` (06:15 to 06:30 UTC, stopped unfinished).
+`make signoff` ran on a clean checkout of commit `40fe4ac` with an empty
+build folder, started 2026-12-22 09:12 UTC, and ended at 13:18 UTC after
+4 h 06 min, on a newly started 15-core, 48 GB machine, with no other work
+on it and no step repeated. The whole runs took 1,020 s (engine), 2,045 s
+(builder) and 5,716 s (top) in A0, 1,110 s, 1,710 s and 4,638 s in B0,
+and 1,407 s (engine) and 3,631 s (top, at `-j 12`) in C0. The largest
+step peaks were 17.9 GB (builder B0), 17.6 GB (top C0), 15.6 GB (builder
+A0) and 15.2 GB (top B0). Every layout came out as in the release run of
+1.3, and every figure of the sign-off runs is the same; the runs were
+shorter because nothing else shared the machine.
 
-The C0 top's whole run failed its record check alone: its ECO changed 20
-instances (0.087%) where the run recorded in `runs/signoff.csv` changed
-15 (0.065%), outside the 2% that the record allows, because the C0
-engine's views changed with its branch buffer. Its levels check passed on
-the repeated C0 engine run. The summary counts that run as failed.
+The release run of 1.3 (commit `aabb23c`, 2026-12-22 02:05 to 06:55 UTC)
+had failed the C0 top's record check alone: its ECO changed 20 instances
+(0.087%) where the run recorded in `runs/signoff.csv` changed 15
+(0.065%), because the C0 engine's views changed with its branch buffer.
+Commit `40fe4ac` renewed that row from a run of the frozen, bench and
+goals checks with `--record` on the release layouts; in this run the
+record check of the C0 top passes with every other check.
 
-One step was repeated by hand. The C0 engine's whole run failed only its
-record check (setup slack +16.2 ps against the +42.1 ps recorded, and wire
-length 2.0% over), because its rows in `runs/signoff.csv` came from the
-layout before the branch buffer's resize. A whole run with `--record` on a
-layout with the same final DEF renewed them (commit `a7f83b5`). That file
-was copied into the release run's checkout, and the C0 engine's whole run
-was repeated in the same folder, at 03:36 UTC, before any C0 own check or
-the C0 top's run began. It gave SIGNOFF PASS with every figure as before.
-The summary shows the repeated run; the first run's log is kept beside it
-in the build folder.
-
-`runs/signoff/` holds excerpts of each whole run and the summary of every
-step, `runs/signoff.csv` the recorded figures, and `runs/timing_summary.rst`
-the timing per level, revision, mode and corner. The pictures in `runs/`
-were drawn from the layouts of this run.
+`runs/signoff/` holds the output of each whole run and the summary of
+every step, `runs/signoff.csv` the recorded figures, and
+`runs/timing_summary.rst` the timing per level, revision, mode and corner.
+The pictures in `runs/` were drawn from the layouts of this run and are
+unchanged from release 1.3.
 
 ## Targets and results
 
-Every figure comes from the release run of 1.3. The A0 and B0 layouts came
-out as in release 1.2 and every figure of theirs is the same. Figures that
+Every figure comes from the release run of 1.3.1 (commit `40fe4ac`). The A0
+and B0 layouts came out as in release 1.2 and every figure of theirs is the
+same. Figures that
 rest on the SRAMs' typical-only model (every path through an SRAM and every
 power figure) are estimates.
 
@@ -135,7 +127,7 @@ C0, with B0's limits. The builder is B0's.
 
 | target | limit | engine | top | run |
 |---|---|---|---|---|
-| whole sign-off run, with the frozen check against B0 | SIGNOFF PASS | PASS (repeated once, see Release run) | **FAIL on its record check alone** (ECO share, see Release run); every other check passes | `runs/signoff/` |
+| whole sign-off run, with the frozen check against B0 | SIGNOFF PASS | PASS | PASS | `runs/signoff/` |
 | sparse set, banks 1, 2, 3 | at least 0.99 a cycle | 1.000 (A0 and B0: 0.762) | | C0 engine bench `+test=rates` |
 | other rows of the rate table | each at least its 1.2 figure | all met; four in one bank 0.625 (1.2: 0.600) | | C0 engine bench `+test=rates` |
 | no connection starved, bounds of the specification | overtaken by at most E + 5, passed-over within 4 | met in every run (worst E + 4, 4) | sparse sets and pairs in each engine: met | C0 engine bench, every run; C0 top bench `+test=one_engine` |
@@ -269,7 +261,7 @@ Weaknesses:
   538.4 ps.
 - Every clock tree mixes thresholds, because the trims swap cells between
   their regular and low-threshold twins. Clock cells by threshold
-  (`make check-clock-nets` in the release run of 1.3): engine 171 regular
+  (`make check-clock-nets` in the release runs of 1.3 and 1.3.1): engine 171 regular
   and 3 low, builder 54 regular and 879 low, the top's own 63 regular and 1,175 low, and
   the C0 engine 119 regular and 14 low. The engines' trees are regular and the
   builder's and the top's low, and the two flavours slow down differently
@@ -309,9 +301,10 @@ Closed in release 1.3:
   survived the C0 top's first draw; the mutation check on the same draw
   then caught 28 of 30 and 20 of 20, and the two left have the written
   arguments of top 8 and top 18 (specification, section C0 top draw). The
-  release run's whole run of the C0 top used the bench before this phase
-  was added: it caught 26 of 30 and 17 of 20, against bars of 85% and 70%,
-  and the same seven survived.
+  release run of 1.3.1's whole run of the C0 top, with this phase, caught
+  28 of 30 and 20 of 20 (hung runs counted as caught, as the sign-off
+  command does), and its two survivors are top C0 10 and top C0 20 of
+  those arguments.
 - Every clock net of the C0 engine within 60 ps: 54.8 ps at worst, after
   its long branch buffer became a BUFx16f. The earlier 60.2 ps came from
   two leaf buffers 40 to 46 um from their driver, and the step of the
@@ -334,15 +327,13 @@ Open:
   pass-over missed 700 ps at synthesis, and the registered one built here
   places 63.7%. The registered form of the plan's rule would save 476
   synthesized cells but starves connections (run record C0 picker).
-- Not met in the release run: the C0 top's whole run failed its record
-  check alone. Its ECO changed 20 of the B0 top's instances (0.087%)
-  where the recorded run changed 15 (0.065%), because the C0 engine's
-  views changed with its branch buffer, and the record allows 2% of the
-  figure. Every other check, the levels check on the repeated C0 engine
-  run included, passed, with setup +15.9 ps and hold +9.1 ps. The
-  rows were not renewed here: a whole run with `--record` of the C0 top
-  was started after the release run's and stopped unfinished, to leave the
-  machine to the release run's last own checks.
+
+Closed in release 1.3.1:
+
+- The C0 top's whole run passes its record check: its recorded ECO share
+  was renewed from the release layout (20 instances, 0.087%), and the
+  release run of 1.3.1 gives SIGNOFF PASS at every level of C0.
+
 Weaknesses:
 
 - The C0 picker adds 2,098 synthesized cells to the engine, against about
@@ -425,7 +416,7 @@ The C0 steps first ran within `make signoff` in the release run of 1.3.
 The C0 engine's layout and whole run fill the engine lane's idle time,
 and the C0 top's whole run comes last on the layout lane, when the builder
 lane has ended, so it takes 12 threads. The plan below was made for
-release 1.2 and does not include C0; the release run of 1.3 gives the
+release 1.2 and does not include C0; the release run of 1.3.1 gives the
 times with it (see Release run).
 
 The summary shows a whole run as OPEN where every failed check is a row of
