@@ -18,8 +18,8 @@ transition limit to 90 ps; and C0, derived from B0, which changes the
 engine's picker. A second group ahead takes an engine's sparse eligible set
 from 0.762 to 1.000 descriptors a cycle, and a fair pass-over serves every
 eligible connection, which A0 and B0 do not in some fixed sets (design
-review C7). Release 1.3 is tagged `v1.3`, and its release run on commit
-`40fe4ac` is tagged `v1.3.1`.
+review C7). Release 1.3 is tagged `v1.3`, and release 1.3.1, whose figures
+come from the release run on commit `40fe4ac`, is tagged `v1.3.1`.
 
 In the release run of 1.3.1 (commit `40fe4ac`) every level of A0, B0 and C0
 gives SIGNOFF PASS in a whole run of the sign-off command, with no step
