@@ -190,7 +190,8 @@ Closed:
 - CI (`.ci/run`, which runs `make ci`) took 6 min 23 s on a clean clone at
   commit `78e934c` before C0, and with the C0 engine's checks 15 min 30 s at
   commit `211dacc`, whose checks the release content shares, while the
-  release run loaded the machine.
+  release run loaded the machine; on an idle machine it took 7 min 07 s
+  at commit `be6e407`, with an empty HOME.
 
 Closed in release 1.2:
 
