@@ -24,6 +24,7 @@ include eco/eco.mk
 include eco/c0/c0.mk
 include flow/handoff.mk
 include flow/pictures.mk
+include tools/utilization_study.mk
 
 # Model checking of the credit link and the engine pipeline
 model:
