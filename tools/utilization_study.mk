@@ -14,7 +14,7 @@
 # Cases: name, level, constraints appended, set_opt_config options, SDC edit
 STUDY_DIR = build/utilization_study
 STUDY_CASES = a0 a0_b0_limits c0 c0_transition_120 c0_area_price_0.5 c0_area_price_0 \
-  c0_spend_slack c0_light_remap c0_keep_logic c0_spend_slack_light_remap
+  c0_slack_for_area c0_small_rebuilds c0_no_rebuilds c0_slack_for_area_small_rebuilds
 study_a0 = mysid_engine - - -
 # The B0 overlay from the first placement, on A0's netlist and floorplan
 study_a0_b0_limits = mysid_engine eco/constraints/b0.sdc - -
@@ -25,11 +25,11 @@ study_c0_transition_120 = mysid_engine_c0 - - 's/^set_max_transition 90.0000 \[c
 study_c0_area_price_0.5 = mysid_engine_c0 - '-area_per_period 0.5' -
 study_c0_area_price_0 = mysid_engine_c0 - '-area_per_period 0' -
 # Slack beyond the target given back for area
-study_c0_spend_slack = mysid_engine_c0 - '-spend_slack 1' -
+study_c0_slack_for_area = mysid_engine_c0 - '-spend_slack 1' -
 # Setup repair rebuilding few and small cones, or none
-study_c0_light_remap = mysid_engine_c0 - '-light_remap 1' -
-study_c0_keep_logic = mysid_engine_c0 - '-keep_logic 1' -
-study_c0_spend_slack_light_remap = mysid_engine_c0 - '-spend_slack 1 -light_remap 1' -
+study_c0_small_rebuilds = mysid_engine_c0 - '-light_remap 1' -
+study_c0_no_rebuilds = mysid_engine_c0 - '-keep_logic 1' -
+study_c0_slack_for_area_small_rebuilds = mysid_engine_c0 - '-spend_slack 1 -light_remap 1' -
 
 .PHONY: utilization-study
 utilization-study: $(foreach case,$(STUDY_CASES),$(STUDY_DIR)/$(case)/summary.txt)
