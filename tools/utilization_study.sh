@@ -97,6 +97,6 @@ figure=$(echo "$line" | sed -n 's/.*placed utilization \([0-9.]*%\): \([0-9.]*\)
 [ -n "$figure" ] || { echo "$case_name: unparsed utilization line: $line"; exit 1; }
 {
   cat "$work/utilization.txt"
-  printf '%-28s %-16s %6s %8s um2  setup %7s -> %5s ps\n' "$case_name" "$level" $figure "$before" "$after"
+  printf '%-34s %-16s %6s %8s um2  setup %7s -> %5s ps\n' "$case_name" "$level" $figure "$before" "$after"
 } > "$work/summary.txt"
 tail -1 "$work/summary.txt"
