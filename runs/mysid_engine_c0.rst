@@ -116,6 +116,97 @@ the own utilization check fails on C0 and stays a listed miss. Global
 routing left an overflow of 144 before its last passes, and detailed
 routing ended clean.
 
+Where the room goes
+~~~~~~~~~~~~~~~~~~~
+
+The placement logs of the C0 layout show the area arriving in global
+placement: timing-driven placement's own repair of slew, load and fanout
+added 541 um2 (+23.9%) to the 2,261 um2 of movable cells (the synthesized
+cells and the port buffers), against 322 um2 (+16.2%) in A0. The setup
+repair after it started at -102.6 ps with 241 failing ends, the worst at
+picker registers, and rebuilt 1,574 cones. By class the C0 layout places
+490 um2 of net buffers (A0 301), 240 um2 of rebuilt logic (A0 56) and
+2,045 um2 of synthesized cells (A0 1,900), by the own utilization check.
+The B0 engine never paid for its constraints in placement, since it is an
+ECO of the routed A0 engine that changed two cells; the C0 engine has the
+90 ps data transition limit from its first placement, as the plan asks.
+
+``make utilization-study`` (commit ``51864a8``, 2026-12-22, on the A0
+and C0 engine placements that make builds at that commit, which came out
+as in the release run of 1.3.1: 51.9% and 63.7%) places each engine again
+from its own floorplan under one change, with 4 threads, and reads the
+placed utilization as the own check does. Setup is the flow's worst slack
+at SS on placement parasitics before the repair after placement; every
+case ends the repair at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 12 16
+
+   * - case
+     - change
+     - utilization
+     - setup before repair
+   * - a0
+     - none: the A0 engine as built
+     - 51.9%
+     - -40.5 ps
+   * - a0_b0_limits
+     - A0's netlist with B0's constraints from the first placement
+     - 55.5%
+     - -151.3 ps
+   * - c0
+     - none: the C0 engine as built
+     - 63.7%
+     - -102.6 ps
+   * - c0_transition_120
+     - diagnostic only: the design-wide limit back at A0's 120 ps
+     - 59.9%
+     - -127.3 ps
+   * - c0_area_price_0.5
+     - the layout tool's price of period in area at 0.5 (default 1.2)
+     - 63.4%
+     - -173.7 ps
+   * - c0_area_price_0
+     - the same price at 0
+     - 64.1%
+     - -514.5 ps
+   * - c0_slack_for_area
+     - slack beyond the target given back for area
+     - 63.1%
+     - -101.9 ps
+   * - c0_small_rebuilds
+     - setup repair rebuilding few and small cones
+     - 63.5%
+     - -102.6 ps
+   * - c0_no_rebuilds
+     - setup repair rebuilding no logic
+     - 64.9%
+     - -251.2 ps
+   * - c0_slack_for_area_small_rebuilds
+     - both of the two before
+     - 62.6%
+     - -101.9 ps
+
+So the 90 ps limit from the first placement costs 3.6 points on A0's
+netlist, and the picker with the repair of its paths the other 8.2. The
+layout tool's settings move the figure by at most 1.2 points either way,
+and by 1.1 points down at best, because most of the added area is
+buffering for the limits of slew, load and fanout, which no price of
+period removes; a lower price leaves the paths further behind, and the
+repair then rebuilds more. The 120 ps case only shows the share of the
+limit in C0 (3.8 points); C0 keeps B0's 90 ps. This study placed only:
+none of its layouts was routed or signed off.
+
+By proportion, the plan's estimate of about 800 added cells, 6% of the
+engine's cells, would take A0's 55.5% with B0's constraints to about
+59%, also outside 54% within 3 points. This is an estimate from the
+study's figures, not a run. The target therefore cannot be met on the
+frozen outline with the B0 constraints from the start, even at the
+plan's size of the change; only a wider outline or a smaller function
+would meet it, and the plan and the requirements allow neither. The row
+of ``signoff/pending`` stays, with these four attempts.
+
 Clock net at the limit
 ----------------------
 

@@ -483,6 +483,24 @@ after detailed routing, and area is the die.
      - not read
      - 0
      - 123.066 x 92
+   * - mysid_engine
+     - utilization study a0_b0_limits: A0's netlist placed with B0's constraints from the start, 55.5% (record Engine C0 layout, Utilization)
+     - placed
+     - 0.0
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 123.066 x 92
+   * - mysid_engine_c0
+     - utilization study, the layout tool's area settings: 62.6% at best, 64.9% at worst, against 63.7% as built (same record)
+     - placed
+     - 0.0
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 123.066 x 92
    * - mysid_tg_c0
      - ECO on the routed B0 top with run 7's views (record Top C0 ECO)
      - routed, GDS (flow)

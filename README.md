@@ -328,6 +328,18 @@ Open:
   pass-over missed 700 ps at synthesis, and the registered one built here
   places 63.7%. The registered form of the plan's rule would save 476
   synthesized cells but starves connections (run record C0 picker).
+  A fourth attempt tried the layout tool's own settings that trade area
+  against period; none came within 5 points of the target (`make
+  utilization-study` at commit `51864a8`, on layouts that came out as in
+  the release run: 62.6% at best). The same study places A0's netlist on
+  the same floorplan with B0's constraints from the first placement, as C0
+  has them, and reads 55.5% against A0's 51.9%: the 90 ps transition
+  limit costs 3.6 points before any picker change, which the B0 engine,
+  an ECO of the routed A0 engine, never paid. The remaining 8.2 points
+  are the picker and the repair of its paths. By proportion, the plan's
+  800 cells alone would bring A0's 55.5% to about 59%, outside the
+  target as well (an estimate, not a run; run record Engine C0 layout,
+  section Utilization).
 
 Closed in release 1.3.1:
 
@@ -356,7 +368,8 @@ Weaknesses:
 - The C0 top bench's order and rate checks work with one engine active at a
   time, and accept a frame far behind the pointer as a return in the first
   five frames of a set. The C0 engine bench prints its rate figures without
-  failing on them; the sign-off command's goals hold the sparse figure.
+  failing on them; the sign-off command's goals hold every row of the
+  rate table.
 
 ## Using the repository
 
@@ -371,6 +384,7 @@ is the project's sign-off.
 | `make signoff` | every level of every revision from a clean checkout: A0 layouts, the B0 ECO, the C0 engine layout and the C0 top's ECO, the whole sign-off run of each level and revision, the own checks and the scan and reset simulations, the pictures, the hand-off views and the timing summary, with a summary of every step in `build/signoff/summary.txt` (see Sign-off schedule) |
 | `make model` | the Murphi models of the credit link, the engine pipeline and the C0 picker, with each fix switched off once (about 16 minutes on two threads) |
 | `make final-mysid_engine`, `final-mysid_builder`, `views`, `final-mysid_tg` | one level to its routed database and GDS |
+| `make utilization-study` | places the A0 and C0 engines again from their floorplans under one change each and reads their placed utilization (about a minute; see `tools/README.rst`) |
 | `make eco`, `make views-b0` | the B0 ECO of every level, and the B0 views of the partitions |
 | `make c0-sources`, `final-mysid_engine_c0`, `views-c0`, `eco-mysid_tg_c0` | the C0 sources (the released RTL and engine bench with the patches of `eco/c0/`), the C0 engine's layout, its views beside the builder's B0 views, and the C0 top's ECO |
 | `make pictures` | the placed and routed picture of every level and revision, and the top's clock tree, in `runs/` (`NAME_place.png`, `NAME_route.png`, `NAME_b0_place.png`, `NAME_b0.png`, `mysid_tg_clock.png`), drawn from the layouts in `build/` |
