@@ -2036,7 +2036,12 @@ overlay read from the first stage. An ECO on the routed B0 engine would
 have to place about 2,100 new cells among the old ones. The engine's
 cells then fill 63.7% of its rows after placement, against the 54% target
 that sized the outline, because the outline stays as B0's. The own check
-of utilization fails on C0 for that reason. The clock tree is aimed at the
+of utilization fails on C0 for that reason. Placed with the B0 constraints
+from its first placement, A0's own netlist already fills 55.5% of the same
+rows, so the 90 ps transition limit takes 3.6 points before any picker
+change, and the plan's estimate of about 800 cells would bring the engine
+to about 59% by proportion, an estimate (run record Engine C0 layout, section
+Utilization). The clock tree is aimed at the
 B0 engine's mean insertion within 2 ps at SS and FF. With the A0 root
 buffer alone it came out 11 ps early at SS, so a small low-threshold
 buffer at the pin drives the A0 root buffer. One branch buffer of the
