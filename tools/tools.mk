@@ -19,7 +19,10 @@ endef
 
 # Prove a netlist equal to the RTL, with scan held off
 #   $(1) top, $(2) folder, $(3) netlist without scan outputs, $(4) macros,
-#   $(5) RTL files, $(6) synthesis stages, $(7) scan output ports
+#   $(5) RTL files, $(6) synthesis stages, $(7) scan output ports,
+#   $(8) empty, or "difference" for a netlist broken on purpose, which
+#   passes only when the checker finds a difference (exit 1); no answer
+#   (exit 2), a refusal or a time-out fails it as well
 # The checker refuses symbolic links and inputs in its working folder, so it
 # runs in the real folder with the inputs one level below.
 define run_equivalence
@@ -48,8 +51,8 @@ define run_equivalence
 	} > $(2)/job.yaml
 	cd $$(realpath $(2)) && eqcheck --config job.yaml > check.log 2>&1; \
 	  status=$$?; tail -5 check.log; \
-	  if [ $$status -ne 0 ]; then echo "equivalence of $(1) not proved (exit $$status)"; exit 1; fi
-	@echo "equivalence of $(1) proved"
+	  $(if $(8),if [ $$status -ne 1 ]; then echo "equivalence of the broken $(1) found no difference (exit $$status)"; exit 1; fi,if [ $$status -ne 0 ]; then echo "equivalence of $(1) not proved (exit $$status)"; exit 1; fi)
+	@echo "$(if $(8),the broken $(1) differs from the RTL$(comma) as it must,equivalence of $(1) proved)"
 endef
 
 macro_libs = $(foreach macro,$(1),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
