@@ -77,7 +77,8 @@ SIGNOFF_THREADS_mysid_builder ?= 4
 SIGNOFF_THREADS_mysid_tg ?= 8
 
 ci test:
-	$(MAKE) -j $(CI_JOBS) --output-sync=target bench ci-flow check-floorplan early PARTITION_VIEW_STAGE=3_place
+	$(MAKE) -j $(CI_JOBS) --output-sync=target bench ci-flow check-floorplan early \
+	  equivalence-mysid_builder fault-equivalence-mysid_builder PARTITION_VIEW_STAGE=3_place
 	@echo "continuous integration checks passed"
 
 layouts:

@@ -181,3 +181,23 @@ ci-check-$(CI_PARTITION): build/$(CI_PARTITION)/globalplace.done
 ci-equivalence-$(CI_PARTITION): ci-check-$(CI_PARTITION)
 	@echo "equivalence of the placed $(CI_PARTITION) netlist"
 	$(call run_equivalence,$(CI_PARTITION),build/$(CI_PARTITION)/equivalence,$($(CI_PARTITION)_RESULTS)/3_check_noscan.v,$(MACROS_$(CI_PARTITION)),$($(CI_PARTITION)_RTL),build/$(CI_PARTITION)/stages,scan_out)
+
+# Equivalence of the builder's synthesized netlist
+# The sign-off command's comparison of the builder's netlist with its RTL
+# rests a few hundred of its 35,723 compare points, in the CRC, on random
+# cycles rather than a proof, and their number changes from run to run.
+# This is the project's own proof of the same netlist against the same RTL,
+# with scan held off and the scan outputs, which the RTL ties low, taken off
+# both sides. A copy with one gate changed must be found different.
+BUILDER_EQUIVALENCE_BREAK = AND2x2_ASAP7_75t_R=OR2x2_ASAP7_75t_R
+.PHONY: equivalence-mysid_builder fault-equivalence-mysid_builder
+equivalence-mysid_builder: build/mysid_builder/synth.v
+	@echo "equivalence of the synthesized mysid_builder netlist"
+	$(PYTHON) scripts/strip_output_port.py $< build/mysid_builder/synth_noscan.v --top mysid_builder --port scan_out
+	$(call run_equivalence,mysid_builder,build/mysid_builder/equivalence,build/mysid_builder/synth_noscan.v,$(MACROS_mysid_builder),$(mysid_builder_RTL),build/mysid_builder/stages,scan_out)
+
+fault-equivalence-mysid_builder: build/mysid_builder/synth.v
+	@echo "equivalence of a broken copy of the mysid_builder netlist"
+	$(PYTHON) scripts/strip_output_port.py $< build/mysid_builder/synth_broken.v --top mysid_builder --port scan_out \
+	  --break $(BUILDER_EQUIVALENCE_BREAK)
+	$(call run_equivalence,mysid_builder,build/mysid_builder/equivalence_broken,build/mysid_builder/synth_broken.v,$(MACROS_mysid_builder),$(mysid_builder_RTL),build/mysid_builder/stages,scan_out,difference)

@@ -272,6 +272,17 @@ Weaknesses:
   process spread, the partitions' insertions can lie further apart than
   at either signed corner, and nothing here measures that.
 - The flat own checks of the top take 4 to 13 minutes each in the timer.
+- The sign-off command's comparison of the builder's synthesized netlist
+  with its RTL (its `rtl` check, in A0 and B0) passes with a note that
+  some compare points in the CRC rest on 20,000 random cycles rather than
+  a proof: 449 of 35,723 in A0 and B0 in the release run of 1.3.1, and
+  291 in A0 and 449 in B0 in the run of `9c92cb0`, so the number changes
+  from run to run. The project's own proof of the same netlist against
+  the same RTL, with scan held off and the scan outputs, which the RTL
+  ties low, taken off both sides, is complete (`make
+  equivalence-mysid_builder`, in CI), and it finds the difference in a
+  copy with one gate changed (`make fault-equivalence-mysid_builder`, in
+  CI).
 
 ### Revision C0
 
@@ -380,7 +391,8 @@ is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: source checks of every level and of the C0 engine (lock, design, bench, mutants, coverage), the CI flow with its equivalence proof, the floorplan and scan check, and the early sign-off runs, the C0 engine's on its global placement |
+| `make ci` | the test command of CI: source checks of every level and of the C0 engine (lock, design, bench, mutants, coverage), the CI flow with its equivalence proof, the floorplan and scan check, the early sign-off runs, the C0 engine's on its global placement, and the equivalence proof of the builder's synthesized netlist with its broken copy |
+| `make equivalence-mysid_builder`, `make fault-equivalence-mysid_builder` | the proof that the builder's synthesized netlist equals its RTL with scan held off, and the same check on a copy with one gate changed, which must find a difference (about a minute each) |
 | `make signoff` | every level of every revision from a clean checkout: A0 layouts, the B0 ECO, the C0 engine layout and the C0 top's ECO, the whole sign-off run of each level and revision, the own checks and the scan and reset simulations, the pictures, the hand-off views and the timing summary, with a summary of every step in `build/signoff/summary.txt` (see Sign-off schedule) |
 | `make model` | the Murphi models of the credit link, the engine pipeline and the C0 picker, with each fix switched off once (about 16 minutes on two threads) |
 | `make final-mysid_engine`, `final-mysid_builder`, `views`, `final-mysid_tg` | one level to its routed database and GDS |
