@@ -67,11 +67,22 @@ Commit `40fe4ac` renewed that row from a run of the frozen, bench and
 goals checks with `--record` on the release layouts; in this run the
 record check of the C0 top passes with every other check.
 
-`runs/signoff/` holds the output of each whole run and the summary of
-every step, `runs/signoff.csv` the recorded figures, and
-`runs/timing_summary.rst` the timing per level, revision, mode and corner.
-The pictures in `runs/` were drawn from the layouts of this run and are
-unchanged from release 1.3.
+`make signoff` ran again on a clean checkout of commit `9c92cb0`, which
+adds only the utilization study and its records to `40fe4ac`, from
+2026-12-22 15:35 to 17:29 UTC (1 h 53 min) on a newly started machine of
+the same size, faster than the last, with no other work on it and no step
+repeated. Every step ended as in the release run of 1.3.1, the summary
+again reads "NOT SIGNED OFF: 0 failed, 1 open", and every result line of
+the eight whole runs is the same, save times, peak memory and the number
+of the builder's compare points that the sign-off command's `rtl` check
+rests on random cycles (291 in A0 against 449; see Weaknesses). The
+timing summary and the pictures came out byte for byte as committed.
+
+`runs/signoff/` holds the output of each whole run of the release run of
+1.3.1 and the summary of every step, `runs/signoff.csv` the recorded
+figures, and `runs/timing_summary.rst` the timing per level, revision,
+mode and corner. The pictures in `runs/` were drawn from the layouts of
+the release run of 1.3.1 and are unchanged from release 1.3.
 
 ## Targets and results
 
