@@ -202,7 +202,10 @@ Closed:
   commit `78e934c` before C0, and with the C0 engine's checks 15 min 30 s at
   commit `211dacc`, whose checks the release content shares, while the
   release run loaded the machine; on an idle machine it took 7 min 07 s
-  at commit `be6e407`, with an empty HOME.
+  at commit `be6e407`, with an empty HOME. With the builder's equivalence
+  proof and its broken copy added, it took 4 min 56 s (`make ci` 293 s)
+  on a clean clone of commit `b5c2fab` with an empty HOME, on the newly
+  started machine of the run of `9c92cb0`.
 
 Closed in release 1.2:
 
