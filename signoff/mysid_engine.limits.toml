@@ -29,7 +29,7 @@ top_supply_layer = "M6"
 [power]
 macro_mw = { fakeram_256x128 = 3.0 }
 
-[[goal]]                           # outline from the frozen netlist and the utilization target: 123.066 x 92 um, 11,322 um2
+[[goal]]                           # outline from the placed cells and the utilization target: 123.066 x 92 um (11,322 um2) for the released picker, at most 132.0 x 92 um (12,150 um2) by the top's channels
 figure = "die_area_um2"
 min = 11210
-max = 11330
+max = 12150

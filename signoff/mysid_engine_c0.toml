@@ -1,4 +1,4 @@
-include = "signoff/mysid_engine_b0.limits.toml"
+include = "signoff/mysid_engine_c0.limits.toml"
 design = "designs/mysid_engine_c0.json"
 
 [files]

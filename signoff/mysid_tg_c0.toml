@@ -1,4 +1,4 @@
-include = "signoff/mysid_tg_b0.limits.toml"
+include = "signoff/mysid_tg_c0.limits.toml"
 design = "designs/mysid_tg_c0.json"
 
 [files]

@@ -1,0 +1,35 @@
+# Mysid-TG session engine: limits of the specification for revision C0
+kind = "block"
+kit = "asap7"
+cells = 25240                      # ceiling: twice the engine's 12,620 cells at 1,024 connections
+
+[limits]
+size_ratio = 1.0                   # the ceiling above is the bar
+ir_drop_pct = 1.0                  # the partition's share of 3%; the top has 2%
+
+[timing]
+max_slew_ns = 0.090                # data nets, as in B0; clock nets are held to 60 ps by the SDC
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.941                  # 1.0625 GHz
+uncertainty_ns = [0.010, 0.030]    # hold uncertainty 10 ps, as in B0
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]    # hold uncertainty 10 ps, as in B0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw = { fakeram_256x128 = 3.0 }
+
+[[goal]]                           # outline from the C0 placement and the utilization target, at most 132 x 92 um by the top's channels
+figure = "die_area_um2"
+min = 11900
+max = 12150
