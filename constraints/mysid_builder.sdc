@@ -9,13 +9,13 @@ proc mysid_setting {name default} {
 
 # Pick the mode
 # Sign-off names it in SIGNOFF_MODE. The flow sets SDC_MODE: func and shift as
-# in sign-off, or flow, which leaves scan_en and test_mode free so that repair
-# also sees the shift paths.
+# in sign-off, or flow, which leaves scan_en and test_mode free and times the
+# core paths at the func period, so that repair also sees the shift paths.
 set mode [mysid_setting SIGNOFF_MODE [mysid_setting SDC_MODE func]]
 switch -- $mode {
-  func    { set clk_period 941;   set scan_level 0 }
-  shift   { set clk_period 10000; set scan_level 1 }
-  flow    { set clk_period 941;   set scan_level {} }
+  func    { set clk_period 941;   set scan_level 0;  set test_level 0 }
+  shift   { set clk_period 10000; set scan_level {}; set test_level 1 }
+  flow    { set clk_period 941;   set scan_level {}; set test_level {} }
   default { error "mysid_builder.sdc: unknown mode '$mode' (func, shift or flow)" }
 }
 
@@ -35,9 +35,15 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
 # Hold the scan controls
+# test_mode is static in each mode. scan_en is 0 in func and switches in
+# shift, where it is timed against the scan budget below.
+if {$test_level ne ""} {
+  # Hold test_mode at 0 in func and 1 in shift, since the tester sets it once.
+  set_case_analysis $test_level [get_ports test_mode]
+}
 if {$scan_level ne ""} {
-  # scan_en and test_mode are static in each mode: 0 in func, 1 in shift.
-  set_case_analysis $scan_level [get_ports {scan_en test_mode}]
+  # Hold scan_en at 0 in func, where no chain shifts.
+  set_case_analysis $scan_level [get_ports scan_en]
 }
 
 # Drive and load every port
@@ -108,6 +114,14 @@ set_input_delay {*}$core -max $scan_delay [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max $scan_delay [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# Scan enable
+# In shift scan_en has the scan pins' budget, 4 ns at the top's pin and up to
+# 500 ps of the top's wire to the builder.
+if {$mode eq "shift"} {
+  set_input_delay {*}$core -max 4500 [get_ports scan_en]
+  set_input_delay {*}$core -min 0 [get_ports scan_en]
+}
 
 # Time the scan controls in the flow
 if {$mode eq "flow"} {

@@ -9,13 +9,13 @@ proc mysid_setting {name default} {
 
 # Pick the mode
 # Sign-off names it in SIGNOFF_MODE. The flow sets SDC_MODE: func and shift as
-# in sign-off, or flow, which leaves scan_en and test_mode free so that repair
-# also sees the shift paths.
+# in sign-off, or flow, which leaves scan_en and test_mode free and times the
+# core paths at the func period, so that repair also sees the shift paths.
 set mode [mysid_setting SIGNOFF_MODE [mysid_setting SDC_MODE func]]
 switch -- $mode {
-  func    { set clk_period 941;   set scan_level 0 }
-  shift   { set clk_period 10000; set scan_level 1 }
-  flow    { set clk_period 941;   set scan_level {} }
+  func    { set clk_period 941;   set scan_level 0;  set test_level 0 }
+  shift   { set clk_period 10000; set scan_level {}; set test_level 1 }
+  flow    { set clk_period 941;   set scan_level {}; set test_level {} }
   default { error "mysid_tg.sdc: unknown mode '$mode' (func, shift or flow)" }
 }
 
@@ -37,9 +37,15 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Hold the scan controls
+# test_mode is static in each mode. scan_en is 0 in func and switches in
+# shift, where it is timed against the scan budget below.
+if {$test_level ne ""} {
+  # Hold test_mode at 0 in func and 1 in shift, since the tester sets it once.
+  set_case_analysis $test_level [get_ports test_mode]
+}
 if {$scan_level ne ""} {
-  # scan_en and test_mode are static in each mode: 0 in func, 1 in shift.
-  set_case_analysis $scan_level [get_ports {scan_en test_mode}]
+  # Hold scan_en at 0 in func, where no chain shifts.
+  set_case_analysis $scan_level [get_ports scan_en]
 }
 
 # Drive and load every port
@@ -104,12 +110,14 @@ set_input_delay {*}$ring -min 0 [get_ports "scan_in\[$ring_chain\]"]
 set_output_delay {*}$ring -max $scan_delay [get_ports "scan_out\[$ring_chain\]"]
 set_output_delay {*}$ring -min 0 [get_ports "scan_out\[$ring_chain\]"]
 
-# Time the scan controls
-# scan_en is timed in shift against the scan budget although the case analysis
-# holds it there.
+# Scan enable
+# In shift scan_en has the scan pins' 4 ns. It reaches registers on both
+# clocks, so it is timed against each clock on its own registers.
 if {$mode eq "shift"} {
   set_input_delay {*}$core -max 4000 [get_ports scan_en]
   set_input_delay {*}$core -min 0 [get_ports scan_en]
+  set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
+  set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
 }
 
 # Time the scan controls in the flow
@@ -152,3 +160,14 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 941 -from [get_clocks clk] -to [get_clocks ring_clk]
 # Drop hold into ring_clk, since the clocks share no phase.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# Scan enable crossings in shift
+# scan_en carries a delay on each clock, and each delay is meant only for its
+# own clock's registers, where the shift budget times it. Through the crossing
+# bounds the other delay would be held to one core cycle from the wrong clock.
+if {$mode eq "shift"} {
+  # Drop the core delay of scan_en into ring_clk, which its ring delay times.
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+  # Drop the ring delay of scan_en into clk, which its core delay times.
+  set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+}

@@ -41,7 +41,7 @@ input_ns = [0.0, 0.600]
 output_ns = [0.0, 0.600]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*", "scan_out*", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]

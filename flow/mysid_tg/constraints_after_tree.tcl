@@ -48,10 +48,11 @@ set_propagated_clock [all_clocks]
 puts "constraints read behind the tree"
 
 # Drop the scan controls' paths into ring_clk in the flow's own mode
-# That mode times scan_en and test_mode on clk, and the one-cycle bound from
-# clk to ring_clk, which ignores clock latency, then counts their input
-# delay from the registers' mean arrival of about 480 ps. Sign-off holds
-# both controls constant in each of its modes, so these paths are not real.
+# That mode times scan_en and test_mode on clk alone, and the one-cycle bound
+# from clk to ring_clk, which ignores clock latency, would then count their
+# input delay from the registers' mean arrival of about 480 ps. Sign-off's
+# shift mode times scan_en into the ring_clk registers on ring_clk instead,
+# and test_mode is constant in each sign-off mode.
 if { [info exists ::env(SDC_MODE)] && $::env(SDC_MODE) eq "flow" } {
   set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
 }
