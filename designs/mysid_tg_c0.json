@@ -51,8 +51,8 @@
       "+test=one_engine",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
-      "+test=core_reset +seed=3",
-      "+test=ring_reset +seed=4",
+      "+test=core_reset +seed=3 +then=core_reset_request",
+      "+test=ring_reset +seed=4 +then=ring_reset_edge",
       "+test=ring +seed=5",
       "+test=reopen +seed=6",
       "+test=illegal +seed=7",

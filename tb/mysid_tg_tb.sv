@@ -20,6 +20,16 @@ module mysid_tg_tb;
   localparam int MAC_VALID_RESET_CYCLES = 5;
   localparam int RING_RESET_ALLOWANCE = 4;
 
+  // A ring reset takes effect at the third ring_clk edge after ring_rst_n
+  // falls, so the words sampled at the first two are still served. The node
+  // may refuse headers for five ring_clk cycles after the release.
+  localparam int RING_RESET_SERVED_EDGES = 2;
+  localparam int RING_RELEASE_CYCLES = 5;
+
+  // Core resets that meet a pending request
+  localparam int CORE_RESET_HOLD_CYCLES = 9;
+  localparam int CORE_RESET_OFFSETS = 25;
+
   // Ports
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -74,6 +84,7 @@ module mysid_tg_tb;
   // Run state
   mysid_scoreboard scoreboard;
   string test_name = "workload";
+  string then_name;
   int seed = 1;
   real period_ns = 0.941;
   longint unsigned cycle = 0;
@@ -383,6 +394,7 @@ module mysid_tg_tb;
     logic [31:0] data;
     bit request;
     int gap;
+    int hold;
     logic [31:0] header_out;
     logic [31:0] data_out;
     realtime data_time;
@@ -413,7 +425,8 @@ module mysid_tg_tb;
   // time, so each ring access in a test costs only a request and a wait.
   // Paced batches hold back every TEMPLATE_DATA and SNAPSHOT write to this
   // node until its data word lands the minimum spacing after the data word
-  // of the last request-sending write.
+  // of the last request-sending write. A transaction's hold puts idle
+  // cycles between its header and its data word.
   // The ring inputs change 0.1 ns after the edge. The node reads them
   // combinationally, and the simulator does not re-evaluate that logic after
   // a nonblocking update made at the edge itself.
@@ -454,6 +467,12 @@ module mysid_tg_tb;
         ring_in_start <= #0.1 1'b1;
         ring_in_data <= #0.1 ring_batch[k].header;
         @(posedge ring_clk);
+        repeat (ring_batch[k].hold) begin
+          ring_in_valid <= #0.1 1'b0;
+          ring_in_start <= #0.1 1'b0;
+          @(posedge ring_clk);
+        end
+        ring_in_valid <= #0.1 1'b1;
         ring_in_start <= #0.1 1'b0;
         ring_in_data <= #0.1 ring_batch[k].data;
         ring_batch[k].data_time = $realtime + RING_PERIOD_NS;
@@ -494,6 +513,8 @@ module mysid_tg_tb;
   template_info_t bench_infos[TEMPLATES];
   int template_lengths[TEMPLATES];
   logic [31:0] expected_counters[$];
+  localparam int COUNTER_REGISTERS = ENGINES + 5;
+  typedef logic [31:0] counter_values_t[COUNTER_REGISTERS];
   int peer_serial = 0;
   logic [11:0] sessions[$];
   int session_segment[CONNECTION_IDS];
@@ -513,12 +534,13 @@ module mysid_tg_tb;
     endfunction
 
     function automatic void queue_transaction(logic [31:0] header, logic [31:0] data, bit request = 0,
-                                              int gap = 0);
+                                              int gap = 0, int hold = 0);
       ring_transaction_t transaction;
       transaction.header = header;
       transaction.data = data;
       transaction.request = request;
       transaction.gap = gap;
+      transaction.hold = hold;
       transaction.header_out = '0;
       transaction.data_out = '0;
       transaction.data_time = 0.0;
@@ -1626,6 +1648,310 @@ module mysid_tg_tb;
       watch_idle(sessions[0], 16);
     endtask
 
+    // Ring reset at a known edge
+
+    // Start a batch and drop ring_rst_n a third of a ring_clk period after
+    // edge 0, the edge that samples a header queued with no gap
+    task automatic ring_run_reset();
+      @(negedge ring_clk);
+      ring_paced = 1'b0;
+      ring_expect_taken = 1'b0;
+      ring_request = 1'b1;
+      repeat (2) @(posedge ring_clk);
+      #(RING_PERIOD_NS / 3.0) ring_rst_n = 1'b0;
+      wait (!ring_request);
+    endtask
+
+    task automatic release_ring_reset();
+      @(posedge ring_clk);
+      #2.9 ring_rst_n = 1'b1;
+      repeat (RING_RELEASE_CYCLES) @(posedge ring_clk);
+    endtask
+
+    // Send one transaction whose header is sampled at edge header_edge and
+    // whose data word at edge data_edge, counted from edge 0 of the ring
+    // reset, then release the reset. A read returns value only when its data
+    // word is served.
+    task automatic reset_edge_transaction(logic [31:0] header, logic [31:0] data, int header_edge, int data_edge,
+                                          logic [31:0] value, string what);
+      logic [31:0] header_expected;
+      logic [31:0] data_expected;
+      ring_batch.delete();
+      queue_transaction(header, data, 1'b0, header_edge, data_edge - header_edge - 1);
+      ring_run_reset();
+      header_expected = node_header(header, header_edge > RING_RESET_SERVED_EDGES);
+      data_expected = (!header[31] && data_edge <= RING_RESET_SERVED_EDGES) ? value : data;
+      if (ring_batch[0].header_out !== header_expected || ring_batch[0].data_out !== data_expected) begin
+        fail($sformatf("%s at edges %0d and %0d of the ring reset: %08h/%08h came back as %08h/%08h, expected %08h/%08h",
+                       what, header_edge, data_edge, header, data, ring_batch[0].header_out,
+                       ring_batch[0].data_out, header_expected, data_expected));
+      end
+      release_ring_reset();
+    endtask
+
+    // Two data frames and a FIN on one template, checked by the scoreboard
+    task automatic frames_on_template(int index, logic [11:0] connection, string what);
+      set_enable(1'b1);
+      open_session(connection, index, 100, 200);
+      send(make_close(connection));
+      wait_idle();
+      check_complete(what);
+      set_enable(1'b0);
+    endtask
+
+    // Transactions of this node around the edge at which its ring reset takes effect
+    task automatic run_ring_reset_edge();
+      logic [7:0] read_addresses[4];
+      logic [31:0] read_values[4];
+      int header_edges[3] = '{1, 0, 2};
+      int data_edges[3] = '{2, 3, 3};
+      template_t changed;
+
+      // Load template 0 and drop three commands for the counters
+      load_template(0, 0, 0, 0, 0);
+      expect_overrun(1'b0, "template load");
+      for (int e = 0; e < 3; e++) begin
+        send(make_feed({2'(e), 10'(700 + e)}, 28'd10));
+      end
+      wait_idle();
+      check_counters("before the ring resets");
+
+      // Read CONTROL with header and data word at every pair of edges 0 to 4
+      for (int header_edge = 0; header_edge < 4; header_edge++) begin
+        for (int data_edge = header_edge + 1; data_edge <= 4; data_edge++) begin
+          set_enable(1'b1);
+          reset_edge_transaction(make_header(1'b0, REG_CONTROL), 32'h55, header_edge, data_edge, 32'h1,
+                                 "CONTROL read");
+        end
+      end
+      note("CONTROL reads served up to edge 2 of the ring reset and not from edge 3");
+
+      // Read the other registers with the data word at edge 2 and at edge 3
+      read_addresses = '{REG_STATUS, REG_TEMPLATE_ADDRESS, REG_DROPPED, 8'h07};
+      read_values = '{32'h1, (32'd5 << 8) | 32'd9, 32'(scoreboard.dropped), 32'h0};
+      foreach (read_addresses[k]) begin
+        foreach (header_edges[j]) begin
+          ring_write(REG_TEMPLATE_ADDRESS, (32'd5 << 8) | 32'd9);
+          if (read_addresses[k] == REG_DROPPED) begin
+            ring_write(REG_SNAPSHOT, 32'h1, 1'b1);
+            wait_spacing();
+          end
+          reset_edge_transaction(make_header(1'b0, read_addresses[k]), 32'h55, header_edges[j], data_edges[j],
+                                 read_values[k], $sformatf("read of register %02h", read_addresses[k]));
+        end
+      end
+      note("STATUS, TEMPLATE_ADDRESS, counter and unused reads served at edge 2 and not at edge 3");
+
+      // Write CONTROL and TEMPLATE_ADDRESS with the data word at edge 3
+      for (int header_edge = 0; header_edge < 3; header_edge++) begin
+        reset_edge_transaction(make_header(1'b1, REG_CONTROL), 32'h1, header_edge, 3, 32'h0, "CONTROL write");
+        expect_register(REG_CONTROL, 32'h0, "CONTROL after a write at edge 3 of the ring reset");
+      end
+      reset_edge_transaction(make_header(1'b1, REG_TEMPLATE_ADDRESS), 32'h0000_1f3f, 2, 3, 32'h0,
+                             "TEMPLATE_ADDRESS write");
+      expect_register(REG_TEMPLATE_ADDRESS, 32'h0, "TEMPLATE_ADDRESS after a write at edge 3 of the ring reset");
+
+      // Send SNAPSHOT at edge 2 and at edge 3, neither copied after the reset
+      foreach (header_edges[j]) begin
+        ring_write(REG_SNAPSHOT, 32'h1, 1'b1);
+        wait_spacing();
+        reset_edge_transaction(make_header(1'b1, REG_SNAPSHOT), 32'h1, header_edges[j], data_edges[j], 32'h0,
+                               "SNAPSHOT");
+        repeat (REQUEST_SPACING) @(posedge ring_clk);
+        expect_register(REG_DROPPED, 32'h0, $sformatf("DROPPED after a SNAPSHOT at edge %0d of the ring reset",
+                                                        data_edges[j]));
+        expect_overrun(1'b0, "SNAPSHOT at the ring reset");
+      end
+      note("writes with the data word at edge 3 not carried out");
+
+      // Stage column 0 of template 0, then send its word 7 at edge 3 and at edge 2
+      changed = bench_templates[0];
+      for (int k = 0; k < 12; k++) begin
+        changed[8 * k +: 8] = 8'h30 + 8'(k);
+      end
+      for (int data_edge = 3; data_edge >= 2; data_edge--) begin
+        ring_batch.delete();
+        queue_transaction(make_header(1'b1, REG_TEMPLATE_ADDRESS), 32'd0);
+        for (int word = 0; word < 7; word++) begin
+          queue_transaction(make_header(1'b1, REG_TEMPLATE_DATA), changed[32 * word +: 32]);
+        end
+        ring_run(1'b1, 1'b1);
+        reset_edge_transaction(make_header(1'b1, REG_TEMPLATE_DATA), changed[32 * 7 +: 32], data_edge - 1,
+                               data_edge, 32'h0, "TEMPLATE_DATA send");
+        expect_register(REG_TEMPLATE_ADDRESS, 32'h0, "TEMPLATE_ADDRESS after the ring reset");
+        expect_overrun(1'b0, "TEMPLATE_DATA send at the ring reset");
+        if (data_edge <= RING_RESET_SERVED_EDGES) begin
+          bench_templates[0] = changed;
+          scoreboard.set_template_column(0, 0, template_column(changed, 0));
+        end
+        frames_on_template(0, {2'd1, 10'(20 + data_edge)},
+                           $sformatf("template 0 after a column send at edge %0d", data_edge));
+        note($sformatf("column send at edge %0d of the ring reset %0s", data_edge,
+                       (data_edge <= RING_RESET_SERVED_EDGES) ? "carried out" : "not carried out"));
+      end
+    endtask
+
+    // Requests pending at a core reset
+
+    // rst_n falls from 7 ps to about eight clk cycles after the data word
+    function automatic realtime reset_offset(int step);
+      return 0.007 + step * period_ns / 3.0;
+    endfunction
+
+    // Start a batch, drop rst_n offset after the edge that samples the data
+    // word of its last transaction, and hold it for CORE_RESET_HOLD_CYCLES
+    task automatic ring_run_core_reset(realtime offset);
+      int last;
+      last = ring_batch.size() - 1;
+      ring_paced = 1'b1;
+      ring_expect_taken = 1'b1;
+      ring_request = 1'b1;
+      do begin
+        @(negedge ring_clk);
+      end while (ring_batch[last].data_time == 0.0);
+      #(ring_batch[last].data_time + offset - $realtime);
+      rst_n = 1'b0;
+      flush_commands = 1'b1;
+      scoreboard.reset();
+      #(CORE_RESET_HOLD_CYCLES * period_ns);
+      rst_n = 1'b1;
+      wait (!ring_request);
+    endtask
+
+    // Counter registers as the model counts them
+    function automatic counter_values_t model_counters();
+      counter_values_t values;
+      scoreboard.settle();
+      for (int e = 0; e < ENGINES; e++) begin
+        values[e] = 32'(scoreboard.descriptors[e]);
+      end
+      values[ENGINES] = 32'(scoreboard.frames);
+      values[ENGINES + 1] = scoreboard.frame_bytes_sent[31:0];
+      values[ENGINES + 2] = 32'(scoreboard.frame_bytes_sent[47:32]);
+      values[ENGINES + 3] = 32'(scoreboard.dropped);
+      values[ENGINES + 4] = 32'(scoreboard.aborted);
+      return values;
+    endfunction
+
+    // A SNAPSHOT pending at a core reset. The last snapshot holds one
+    // dropped command and the counters two, and they clear in the reset.
+    task automatic snapshot_request_at_reset(int step);
+      logic [11:0] closed_connection;
+      counter_values_t last_snapshot;
+      counter_values_t counters;
+      logic [31:0] status;
+      bit kept;
+      bit taken;
+      bit cleared;
+      realtime offset;
+
+      // Leave one dropped command in the last snapshot and two in the counters
+      offset = reset_offset(step);
+      closed_connection = {2'(step % ENGINES), 10'd700};
+      send(make_feed(closed_connection, 28'd1));
+      wait_idle();
+      check_counters($sformatf("before reset %0d", step));
+      last_snapshot = model_counters();
+      send(make_feed(closed_connection, 28'd1));
+      wait_idle();
+      counters = model_counters();
+
+      // Send SNAPSHOT with rst_n falling after its data word
+      wait_spacing();
+      ring_batch.delete();
+      queue_transaction(make_header(1'b1, REG_SNAPSHOT), 32'h1, 1'b1);
+      ring_run_core_reset(offset);
+      wait_ready();
+
+      // Read STATUS and every counter once the request has settled
+      repeat (REQUEST_SPACING) @(posedge ring_clk);
+      ring_batch.delete();
+      queue_transaction(make_header(1'b0, REG_STATUS), 32'h0);
+      for (int k = 0; k < COUNTER_REGISTERS; k++) begin
+        queue_transaction(make_header(1'b0, REG_DESCRIPTORS_0 + 8'(k)), 32'h0);
+      end
+      ring_run(1'b1, 1'b1);
+      status = ring_batch[0].data_out;
+      kept = 1'b1;
+      taken = 1'b1;
+      cleared = 1'b1;
+      for (int k = 0; k < COUNTER_REGISTERS; k++) begin
+        kept &= (ring_batch[k + 1].data_out === last_snapshot[k]);
+        taken &= (ring_batch[k + 1].data_out === counters[k]);
+        cleared &= (ring_batch[k + 1].data_out === 32'h0);
+      end
+
+      // Accept overrun with the last snapshot kept, or no overrun with the
+      // counters taken before or after the reset
+      if (status[1] ? !kept : !(taken || cleared)) begin
+        fail($sformatf("SNAPSHOT with rst_n %.3f ns after its data word: overrun %0b and DROPPED %0d, the last snapshot held %0d and the counters %0d",
+                       offset, status[1], ring_batch[ENGINES + 4].data_out, last_snapshot[ENGINES + 3],
+                       counters[ENGINES + 3]));
+      end
+      note($sformatf("SNAPSHOT with rst_n %.3f ns after its data word: %0s", offset,
+                     status[1] ? "dropped, overrun set" : (taken ? "taken before the reset" : "taken after the reset")));
+      if (status[1]) begin
+        ring_write(REG_STATUS, 32'h2);
+      end
+      expect_overrun(1'b0, "after the SNAPSHOT at a core reset");
+    endtask
+
+    // A column send pending at a core reset, with the generator disabled and
+    // idle. Frames on the template must carry the new column when overrun
+    // stays clear and the old one when it is set.
+    task automatic template_request_at_reset(int index, int step);
+      logic [31:0] status;
+      template_t changed;
+      realtime offset;
+
+      // Rewrite column 3 with rst_n falling after its last data word
+      offset = reset_offset(step);
+      wait_idle();
+      changed = bench_templates[index];
+      for (int k = 96; k < 128; k++) begin
+        changed[8 * k +: 8] = 8'(37 * (step + 1) + k);
+      end
+      ring_batch.delete();
+      queue_transaction(make_header(1'b1, REG_TEMPLATE_ADDRESS), (32'd24 << 8) | 32'(index));
+      for (int word = 24; word < 32; word++) begin
+        queue_transaction(make_header(1'b1, REG_TEMPLATE_DATA), changed[32 * word +: 32], word == 31);
+      end
+      ring_run_core_reset(offset);
+      wait_ready();
+
+      // The builder keeps its info table through a core reset, which the model clears
+      scoreboard.set_template_info(index, bench_infos[index]);
+
+      // Expect the new column with overrun clear, else the old one
+      read_status(status);
+      if (status[1]) begin
+        ring_write(REG_STATUS, 32'h2);
+      end else begin
+        bench_templates[index] = changed;
+        scoreboard.set_template_column(index, 3, template_column(changed, 3));
+      end
+      note($sformatf("column 3 with rst_n %.3f ns after its last data word: overrun %0b, frames must carry the %0s column",
+                     offset, status[1], status[1] ? "old" : "new"));
+      frames_on_template(index, {2'(step % ENGINES), 10'(40 + step)},
+                         $sformatf("column 3 with rst_n %.3f ns after its last data word", offset));
+      expect_overrun(1'b0, "after the column send at a core reset");
+    endtask
+
+    task automatic run_core_reset_request();
+      load_template(12, 0, 0, 0, 74);
+      expect_overrun(1'b0, "template load");
+      for (int step = 0; step < CORE_RESET_OFFSETS; step++) begin
+        snapshot_request_at_reset(step);
+      end
+      note($sformatf("%0d SNAPSHOT writes met a core reset, each either taken or reported dropped",
+                     CORE_RESET_OFFSETS));
+      for (int step = 0; step < CORE_RESET_OFFSETS; step++) begin
+        template_request_at_reset(12, step);
+      end
+      note($sformatf("%0d column sends met a core reset, each either written or reported dropped",
+                     CORE_RESET_OFFSETS));
+    endtask
+
   endclass
 
   bench_steps steps;
@@ -1639,19 +1965,9 @@ module mysid_tg_tb;
     fail($sformatf("watchdog after %.0f us, %0d frames seen", limit_us, frames_seen));
   end
 
-  // Main
-  initial begin
-    $timeformat(-9, 1, " ns", 12);
-    scoreboard = new();
-    steps = new();
-    void'($value$plusargs("period_ns=%f", period_ns));
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    note($sformatf("seed %0d, clk period %.3f ns", seed, period_ns));
-    steps.power_on();
-
-    case (test_name)
+  // Run one test by its name
+  task automatic run_test(string name);
+    case (name)
       "workload": steps.run_workload();
       "one_connection": steps.run_one_connection();
       "one_engine": steps.run_one_engine();
@@ -1663,8 +1979,35 @@ module mysid_tg_tb;
       "illegal": steps.run_illegal();
       "templates": steps.run_templates();
       "commands": steps.run_commands();
-      default: fail($sformatf("unknown test %s", test_name));
+      "ring_reset_edge": steps.run_ring_reset_edge();
+      "core_reset_request": steps.run_core_reset_request();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // Main
+  // A run may hold a second test, which +then names, since the sign-off
+  // command takes a bounded number of runs. The second test starts from a
+  // new scoreboard and a power-on of both resets.
+  initial begin
+    $timeformat(-9, 1, " ns", 12);
+    scoreboard = new();
+    steps = new();
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    note($sformatf("seed %0d, clk period %.3f ns", seed, period_ns));
+    steps.power_on();
+
+    run_test(test_name);
+    if ($value$plusargs("then=%s", then_name)) begin
+      test_name = then_name;
+      note($sformatf("second test of the run: %s", test_name));
+      scoreboard = new();
+      steps.power_on();
+      run_test(test_name);
+    end
 
     note($sformatf("%0d frames, %0d beats, %0d commands, %0d cycles", frames_seen, beats, commands_accepted, cycle));
     if (failures == 0) begin

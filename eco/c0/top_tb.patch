@@ -1,7 +1,7 @@
 diff -ruN a/tb/mysid_tg_tb.sv b/tb/mysid_tg_tb.sv
---- a/tb/mysid_tg_tb.sv	2026-12-22 03:04:25.053951515 +0000
-+++ b/tb/mysid_tg_tb.sv	2026-12-22 03:04:25.061996826 +0000
-@@ -241,6 +241,132 @@
+--- a/tb/mysid_tg_tb.sv	2026-12-23 02:59:19.577794889 +0000
++++ b/tb/mysid_tg_tb.sv	2026-12-23 02:54:23.280175772 +0000
+@@ -252,6 +252,132 @@
      last_turn[connection] = engine_frames[connection[11:10]];
    endtask
  
@@ -134,7 +134,7 @@ diff -ruN a/tb/mysid_tg_tb.sv b/tb/mysid_tg_tb.sv
    // MAC monitor
    byte_queue_t frame;
    bit in_frame = 1'b0;
-@@ -338,6 +464,9 @@
+@@ -349,6 +475,9 @@
            if (watch_turns) begin
              take_turn(frame);
            end
@@ -144,7 +144,7 @@ diff -ruN a/tb/mysid_tg_tb.sv b/tb/mysid_tg_tb.sv
            if (frames_seen % 1000 == 0) begin
              note($sformatf("%0d frames checked", frames_seen));
            end
-@@ -901,6 +1030,101 @@
+@@ -923,6 +1052,101 @@
        check_complete("one engine, groups");
        report_rate("one engine, groups", 1'b0);
        check_counters("one engine, groups");

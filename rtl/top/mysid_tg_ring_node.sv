@@ -57,7 +57,6 @@ module mysid_tg_ring_node
   logic snapshot_refused;
   logic snapshot_send;
   logic complete;
-  logic abort;
   logic [7:0] staging_enable;
   logic [7:0] staging_clk;
   logic [31:0] staging_in;
@@ -121,7 +120,9 @@ module mysid_tg_ring_node
     end
   end
 
-  assign data_word = in_valid & ~in_start & mine;
+  // Take no data word once the ring reset has taken effect, since the
+  // header that named it may have been sampled before
+  assign data_word = in_valid & ~in_start & mine & ring_rst_n;
   assign read_word = data_word & ~access_write;
   assign write_word = data_word & access_write;
 
@@ -175,7 +176,6 @@ module mysid_tg_ring_node
   assign snapshot_refused = pending | busy_seen;
   assign snapshot_send = snapshot_write & ~snapshot_refused;
   assign complete = request & acknowledge_seen;
-  assign abort = request & ~acknowledge_seen & busy_seen;
 
   // Control, status and template address
   always_ff @(posedge ring_clk) begin
@@ -188,7 +188,7 @@ module mysid_tg_ring_node
       if (write_word & (access_address == REG_CONTROL)) begin
         enable <= in_data[0];
       end
-      if ((data_write & data_refused) | (snapshot_write & snapshot_refused) | abort) begin
+      if ((data_write & data_refused) | (snapshot_write & snapshot_refused)) begin
         overrun <= 1'b1;
       end else if (write_word & (access_address == REG_STATUS) & in_data[1]) begin
         overrun <= 1'b0;
@@ -202,13 +202,15 @@ module mysid_tg_ring_node
     end
   end
 
-  // Hold one request until the core acknowledges it
+  // Hold one request until the core acknowledges it. A core reset can clear
+  // the acknowledge of a request already served before this side samples
+  // it, so the request is held through the reset and served again after it.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       request <= 1'b0;
     end else if (template_send | snapshot_send) begin
       request <= 1'b1;
-    end else if (complete | abort) begin
+    end else if (complete) begin
       request <= 1'b0;
     end
   end
