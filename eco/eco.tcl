@@ -48,6 +48,13 @@ global_route -start_incremental
 # Repair transitions and loads against the B0 limits
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
+# Repair setup where the level asks for it
+# A level's repair on its own routed database gives the margin in
+# ECO_SETUP_MARGIN. The B0 ECOs leave setup as A0 left it.
+if { [info exists ::env(ECO_SETUP_MARGIN)] } {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+}
+
 # Count the hold endpoints under the margin
 set hold_ends 0
 foreach pin [concat [all_registers -data_pins] [all_outputs]] {

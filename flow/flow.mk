@@ -150,13 +150,14 @@ build/$(1)/route.done: build/$(1)/route.key
 
 # Final database, DEF, netlist, GDS and extracted timing
 build/$(1)/final.key: build/$(1)/route.done FORCE
-	$$(call content_key,build/$(1)/route.key $$(FINAL_SCRIPTS))
+	$$(call content_key,build/$(1)/route.key $$(FINAL_SCRIPTS) $$(if $$($(1)_SETUP_REPAIR),$$(ECO_SCRIPTS)),$$($(1)_SETUP_REPAIR))
 
 build/$(1)/final.done: build/$(1)/final.key
 	@echo "final database and GDS of $(1)"
 	$$($(1)_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$$($(1)_REPORT) RUN_LOG_NAME_STEM=6_report_route REPORT_DB=6_final.odb REPORT_PARASITICS=extraction
 	@sed -n '/^setup, slow corner/,$$$$p' build/$(1)/logs/asap7/$$($(1)_DESIGN)/base/6_report_route.log | grep -vE '^\[|^ *$$$$'
+	$$(if $$($(1)_SETUP_REPAIR),$$(call routed_setup_repair,$(1)))
 	touch $$@
 
 clean-$(1):
@@ -164,6 +165,25 @@ clean-$(1):
 endef
 
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_rules,$(partition))))
+
+# Repair setup on a partition's own routed database
+# Where a partition sets NAME_SETUP_REPAIR to a margin in ps, the ECO script
+# repairs setup and hold on the final database and its extraction, and the
+# final stage's report and GDS run again on the result. The routed database
+# before the repair is kept as 6_routed.odb.
+#   $(1) partition
+define routed_setup_repair
+	@echo "routed setup repair of $(1)"
+	cp $($(1)_RESULTS)/6_final.odb $($(1)_RESULTS)/6_routed.odb
+	cp $($(1)_RESULTS)/6_final.spef $($(1)_RESULTS)/6_routed.spef
+	$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_repair \
+	  ECO_START_DB=$(abspath $($(1)_RESULTS)/6_routed.odb) ECO_START_SPEF=$(abspath $($(1)_RESULTS)/6_routed.spef) \
+	  ECO_AFTER_TREE=$(CURDIR)/flow/scripts/constraints_after_tree.tcl $(ECO_SETTINGS) ECO_SETUP_MARGIN=$($(1)_SETUP_REPAIR)
+	cp $($(1)_RESULTS)/6_1_fill.sdc $($(1)_RESULTS)/6_final.sdc
+	$($(1)_ORFS) do-6_report do-gds
+	$($(1)_REPORT) RUN_LOG_NAME_STEM=6_report_route REPORT_DB=6_final.odb REPORT_PARASITICS=extraction
+	@sed -n '/^setup, slow corner/,$$p' build/$(1)/logs/asap7/$($(1)_DESIGN)/base/6_report_route.log | grep -vE '^\[|^ *$$'
+endef
 
 # Continuous integration: engine through global placement, checks, equivalence
 .PHONY: ci-flow ci-check-$(CI_PARTITION) ci-equivalence-$(CI_PARTITION)

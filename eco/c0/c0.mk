@@ -49,6 +49,14 @@ mysid_engine_c0_FLOW_SETTINGS = SYNTH_NETLIST_FILES=$(CURDIR)/build/mysid_engine
   HOLD_SLACK_MARGIN=6 SRAM_HOLD_UNCERTAINTY=17 \
   CLOCK_ROOT_BUFFERS=2 CLOCK_ROOT_BUFFER="BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L" \
   CLOCK_BUFFER_MASTERS="clkbuf_3_2__f_clk BUFx16f_ASAP7_75t_R"
+
+# Repair setup on the routed C0 engine
+# The routed C0 engine missed setup on two endpoints alone, an output to
+# desc_data and a bitmap path into R1's index, by 28.6 and 13.8 ps on the
+# flow's extraction, with every other endpoint 17 ps or more clear. The ECO
+# script repairs them on the routed database (run record Picker and ring
+# repairs).
+mysid_engine_c0_SETUP_REPAIR = 10
 $(eval $(call partition_rules,mysid_engine_c0))
 
 build/mysid_engine_c0/synth.key: $(C0_SOURCES)/sources.done $(C0_SOURCES)/mysid_engine_c0.sdc
