@@ -29,7 +29,9 @@
       "+test=lifecycle",
       "+test=illegal",
       "+test=reset",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=fixed_set +then=pick_order",
+      "+test=sparse_states"
     ]
   },
   "spec": "doc/specification.rst",

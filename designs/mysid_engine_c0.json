@@ -41,8 +41,8 @@
       "+test=illegal",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=rates",
-      "+test=swaps"
+      "+test=rates +then=sparse_states",
+      "+test=swaps +then=fixed_set"
     ]
   },
   "spec": "doc/specification.rst",

@@ -100,6 +100,7 @@ module mysid_engine_tb;
   // Bench state
   mysid_scoreboard scoreboard = new();
   string test_name = "random";
+  string then_name;
   int unsigned seed = 1;
   longint cycle = 0;
   longint watchdog_cycles = 400000;
@@ -140,6 +141,10 @@ module mysid_engine_tb;
   int streaming_index = -1;
   int lost_slots = 0;
   descriptor_t descriptor_seen;
+
+  // Descriptor order from a reset
+  bit recording = 1'b0;
+  int recorded[$];
 
   // Round-robin order
   bit order_checking = 1'b0;
@@ -211,6 +216,9 @@ module mysid_engine_tb;
     end
 
     descriptor_count++;
+    if (recording) begin
+      recorded.push_back(index);
+    end
     if (order_checking) begin
       check_order(index);
     end
@@ -229,6 +237,7 @@ module mysid_engine_tb;
       end
       last_seen[index] = rate_count;
     end
+    fixed_descriptor(index);
   endfunction
 
   // Monitor and top side of both credit links
@@ -1248,15 +1257,419 @@ module mysid_engine_tb;
     note($sformatf("traffic after reset done, %0d descriptors", descriptor_count));
   endtask
 
-  // Run the selected test
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    test_random_state = step_random(32'h2545_f491 ^ (seed * 32'h0101_0101));
-    link_random_state = step_random(32'h9e37_79b9 ^ (seed * 32'h0001_0001));
-    $display("[0] %s: seed %0d, period %0.3f ns, %0d connections", test_name, seed, period_ns, CONNECTIONS);
+  // Fixed sets and sparse sets against the bounds of the interface
+  // The interface (section Where requests meet) passes an eligible connection
+  // over by at most four picks of others while the eligible set spans two
+  // banks and at most six in one bank, four more for each command of its bank
+  // (specification, sections Bank rule and Revision C0, Bounds). The sparse
+  // set whose banks repeat every third pick gets about three descriptors in
+  // four cycles (specification, section Bank rule), whatever the picker did
+  // before: 0.762 with banks 1, 2, 1 or 1, 2, 3, three in four and a slot
+  // gained where the lap of 32 groups wraps. The bound leaves the window's
+  // rounding below that figure.
+  localparam int OVERTAKE_TWO_BANKS = 4;
+  localparam int OVERTAKE_ONE_BANK = 6;
+  localparam int OVERTAKE_PER_COMMAND = 4;
+  localparam int OVERTAKE_COMMAND_REACH = 8;
+  localparam int FIXED_SET_DESCRIPTORS = 2000;
+  localparam int SPARSE_SETTLE_CYCLES = 200;
+  localparam int SPARSE_WINDOW_CYCLES = 3000;
+  localparam real SPARSE_121_RATE_MIN = 0.74;
+  localparam real SPARSE_123_RATE_MIN = 0.74;
+  localparam int FULL_GRANT = 28'hfff_ffff;
 
-    case (test_name)
+  // Overtake count of a fixed set at the ports
+  bit fixed_watching = 1'b0;
+  bit fixed_member[CONNECTIONS];
+  int fixed_members[$];
+  int fixed_limit = 0;
+  longint fixed_sequence = 0;
+  longint fixed_last[CONNECTIONS];
+  longint fixed_last_cycle[CONNECTIONS];
+  int fixed_overtakes[CONNECTIONS];
+  int fixed_served[CONNECTIONS];
+  bit fixed_reported[CONNECTIONS];
+  longint fixed_command_cycles[BANKS][$];
+  int fixed_worst = 0;
+  int fixed_worst_connection = -1;
+  int fixed_outsiders = 0;
+  int new_test_failures = 0;
+
+  // Report a failure of the new tests and go on, so that every figure of the run is printed
+  function automatic void record_failure(string message);
+    error_count++;
+    new_test_failures++;
+    $display("[%0d] ERROR %s", cycle, message);
+  endfunction
+
+  // Commands that the engine takes, by bank, while a fixed set is watched
+  always @(posedge clk) begin
+    if (rst_n && cmd_valid && fixed_watching) begin
+      fixed_command_cycles[int'(cmd_data[113:112])].push_back(cycle);
+    end
+  end
+
+  // Commands of a bank taken from shortly before a cycle on
+  function automatic int fixed_commands_since(int bank, longint first_cycle);
+    int count;
+    count = 0;
+    for (int k = fixed_command_cycles[bank].size() - 1; k >= 0; k--) begin
+      if (fixed_command_cycles[bank][k] < first_cycle - OVERTAKE_COMMAND_REACH) begin
+        break;
+      end
+      count++;
+    end
+    return count;
+  endfunction
+
+  // Count, for every member, the descriptors of members served more recently than it.
+  // A member served since another's last descriptor overtakes that one with each
+  // further descriptor. Before its first descriptor a member counts as served
+  // before every other.
+  function automatic void fixed_descriptor(int index);
+    int other;
+    int limit;
+
+    if (!fixed_watching) begin
+      return;
+    end
+    if (!fixed_member[index]) begin
+      fixed_outsiders++;
+      if (fixed_outsiders == 1) begin
+        record_failure($sformatf("fixed set: descriptor of connection %0d, which is not in the set", index));
+      end
+      return;
+    end
+    fixed_sequence++;
+    foreach (fixed_members[k]) begin
+      other = fixed_members[k];
+      if (other != index && fixed_last[index] > fixed_last[other]) begin
+        fixed_overtakes[other]++;
+        if (fixed_overtakes[other] > fixed_worst) begin
+          fixed_worst = fixed_overtakes[other];
+          fixed_worst_connection = other;
+        end
+        limit = fixed_limit + OVERTAKE_PER_COMMAND * fixed_commands_since(other % BANKS, fixed_last_cycle[other]);
+        if (fixed_overtakes[other] > limit && !fixed_reported[other]) begin
+          fixed_reported[other] = 1'b1;
+          record_failure($sformatf("fixed set: connection %0d overtaken by %0d descriptors of %s, limit %0d%s", other,
+                                   fixed_overtakes[other], "connections served after it", limit,
+                                   (fixed_served[other] == 0) ? " (not yet served)" : ""));
+        end
+      end
+    end
+    fixed_last[index] = fixed_sequence;
+    fixed_last_cycle[index] = cycle;
+    fixed_overtakes[index] = 0;
+    fixed_served[index]++;
+  endfunction
+
+  // Start watching a fixed set, with the bound of its banks
+  function automatic void fixed_watch(int members[$]);
+    bit one_bank;
+    foreach (fixed_member[k]) begin
+      fixed_member[k] = 1'b0;
+      fixed_last[k] = 0;
+      fixed_last_cycle[k] = cycle;
+      fixed_overtakes[k] = 0;
+      fixed_served[k] = 0;
+      fixed_reported[k] = 1'b0;
+    end
+    one_bank = 1'b1;
+    foreach (members[k]) begin
+      fixed_member[members[k]] = 1'b1;
+      one_bank &= (members[k] % BANKS == members[0] % BANKS);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      fixed_command_cycles[b].delete();
+    end
+    fixed_members = members;
+    fixed_limit = one_bank ? OVERTAKE_ONE_BANK : OVERTAKE_TWO_BANKS;
+    fixed_sequence = 0;
+    fixed_worst = 0;
+    fixed_worst_connection = -1;
+    fixed_outsiders = 0;
+    fixed_watching = 1'b1;
+  endfunction
+
+  // Open a set with grants that outlast the run while picks are disabled
+  task automatic grant_set(int members[$], bit open_first);
+    cmd_enable = 1'b0;
+    foreach (members[k]) begin
+      if (open_first) begin
+        open_connection(members[k], 6);
+      end
+      feed(members[k], FULL_GRANT);
+    end
+    wait_commands(20000);
+  endtask
+
+  // Disable picks, take the grants back by a new OPEN and wait for the engine to empty
+  task automatic abort_set(int members[$]);
+    cmd_enable = 1'b0;
+    foreach (members[k]) begin
+      open_connection(members[k], 6);
+    end
+    wait_commands(20000);
+    wait_idle();
+  endtask
+
+  // Serve one fixed set for a number of descriptors and hold it to its bound
+  task automatic serve_fixed_set(string label, int members[$], bit open_first);
+    int waited;
+    string counts;
+
+    grant_set(members, open_first);
+    fixed_watch(members);
+    cmd_enable = 1'b1;
+    waited = 0;
+    while (fixed_sequence < FIXED_SET_DESCRIPTORS && waited < 4 * FIXED_SET_DESCRIPTORS) begin
+      wait_cycles(1);
+      waited++;
+    end
+    fixed_watching = 1'b0;
+    if (fixed_sequence < FIXED_SET_DESCRIPTORS) begin
+      record_failure($sformatf("%s: %0d descriptors in %0d cycles", label, fixed_sequence, waited));
+    end
+
+    // Every member must be served, each count is printed
+    counts = "";
+    foreach (members[k]) begin
+      counts = $sformatf("%s %0d:%0d", counts, members[k], fixed_served[members[k]]);
+      if (fixed_served[members[k]] == 0) begin
+        record_failure($sformatf("%s: connection %0d got no descriptor of %0d", label, members[k], fixed_sequence));
+      end
+    end
+    note($sformatf("%s: %0d descriptors in %0d cycles, served%s", label, fixed_sequence, waited, counts));
+    if (fixed_outsiders != 0) begin
+      note($sformatf("%s: %0d descriptors of connections outside the set", label, fixed_outsiders));
+    end
+    note($sformatf("%s: overtaken by at most %0d descriptors of %s (connection %0d), limit %0d", label, fixed_worst,
+                   "connections served after it", fixed_worst_connection, fixed_limit));
+    abort_set(members);
+  endtask
+
+  // Fixed sets of the specification, each served without a command
+  task automatic test_fixed_set();
+    start_engine();
+    serve_fixed_set("connections 0, 1, 4 and 8", '{0, 1, 4, 8}, 1'b1);
+    serve_fixed_set("connections 0, 4, 8 and 12 (one bank)", '{0, 4, 8, 12}, 1'b1);
+    serve_fixed_set("connections 0, 5, 10, 32, 36 and 67", '{0, 5, 10, 32, 36, 67}, 1'b1);
+    serve_fixed_set("connections 0, 4, 9, 32, 66, 96 and 131", '{0, 4, 9, 32, 66, 96, 131}, 1'b1);
+    serve_fixed_set("connections 0, 1, 4 and 8 again", '{0, 1, 4, 8}, 1'b0);
+    if (new_test_failures != 0) begin
+      $error("%s: %0d failures of the fixed sets' service or bound", test_name, new_test_failures);
+    end
+  endtask
+
+  // One connection per 32-bit group at position 12 + b, b taken from a pattern by group mod 3
+  function automatic void sparse_state_members(ref int members[$], input int pattern[3]);
+    members.delete();
+    for (int g = 0; g < CONNECTIONS / 32; g++) begin
+      members.push_back(32 * g + 12 + pattern[g % 3]);
+    end
+  endfunction
+
+  // Serve a few other connections briefly, which leaves the picker elsewhere
+  task automatic move_picker(int step);
+    int others[$];
+    for (int k = 0; k <= step % 3; k++) begin
+      others.push_back(32 * ((7 * step + 11 * k + 3) % 32) + (5 * step + 3 * k) % 12);
+    end
+    cmd_enable = 1'b0;
+    foreach (others[k]) begin
+      open_connection(others[k], 6);
+      feed(others[k], 6 * (1 + (step + k) % 3));
+    end
+    wait_commands();
+    cmd_enable = 1'b1;
+    wait_idle();
+    cmd_enable = 1'b0;
+    note($sformatf("picker moved by %0d other connections, last %0d", others.size(), others[others.size() - 1]));
+  endtask
+
+  // One repetition: grant, settle, count over the window, then take the grants back
+  task automatic measure_sparse(string label, int members[$], bit open_first, real minimum, ref real lowest);
+    longint first_count;
+    real rate;
+
+    grant_set(members, open_first);
+    cmd_enable = 1'b1;
+    wait_cycles(SPARSE_SETTLE_CYCLES);
+    first_count = descriptor_count;
+    wait_cycles(SPARSE_WINDOW_CYCLES);
+    rate = real'(descriptor_count - first_count) / real'(SPARSE_WINDOW_CYCLES);
+    note($sformatf("%s: %0d descriptors in %0d cycles, %0.3f a cycle (at least %0.3f)", label,
+                   descriptor_count - first_count, SPARSE_WINDOW_CYCLES, rate, minimum));
+    if (rate < minimum) begin
+      record_failure($sformatf("%s: %0.3f descriptors a cycle, below %0.3f", label, rate, minimum));
+    end
+    lowest = (rate < lowest) ? rate : lowest;
+    abort_set(members);
+  endtask
+
+  // Sparse sets measured again and again, from the reset and from other picker states
+  task automatic test_sparse_states();
+    int set_a[$];
+    int set_b[$];
+    bit opened_a;
+    bit opened_b;
+    real lowest_a;
+    real lowest_b;
+    int runs_a;
+    int runs_b;
+    // Set of each step (0 for A, banks 1, 2, 1; 1 for B, banks 1, 2, 3), and the other
+    // connections served before it to move the picker (0 for none)
+    int plan_set[13] = '{0, 0, 1, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0};
+    int plan_move[13] = '{0, 0, 0, 0, 0, 0, 1, 2, 0, 3, 4, 0, 5};
+
+    start_engine();
+    sparse_state_members(set_a, '{1, 2, 1});
+    sparse_state_members(set_b, '{1, 2, 3});
+    opened_a = 1'b0;
+    opened_b = 1'b0;
+    lowest_a = 1.0;
+    lowest_b = 1.0;
+    runs_a = 0;
+    runs_b = 0;
+    foreach (plan_set[k]) begin
+      if (plan_move[k] != 0) begin
+        move_picker(plan_move[k]);
+      end
+      if (plan_set[k] == 0) begin
+        runs_a++;
+        measure_sparse($sformatf("set A, banks 1, 2, 1, run %0d (step %0d)", runs_a, k), set_a, !opened_a,
+                       SPARSE_121_RATE_MIN, lowest_a);
+        opened_a = 1'b1;
+      end else begin
+        runs_b++;
+        measure_sparse($sformatf("set B, banks 1, 2, 3, run %0d (step %0d)", runs_b, k), set_b, !opened_b,
+                       SPARSE_123_RATE_MIN, lowest_b);
+        opened_b = 1'b1;
+      end
+    end
+    note($sformatf("set A lowest %0.3f in %0d runs, set B lowest %0.3f in %0d runs", lowest_a, runs_a, lowest_b,
+                   runs_b));
+    if (new_test_failures != 0) begin
+      $error("%s: %0d sparse rates below their minimum", test_name, new_test_failures);
+    end
+  endtask
+
+  // Open a set with grants that outlast any window, and start picks
+  task automatic open_set(int members[$]);
+    cmd_enable = 1'b0;
+    foreach (members[k]) begin
+      open_connection(members[k], 64);
+      feed(members[k], FULL_GRANT);
+    end
+    wait_commands(20000);
+    cmd_enable = 1'b1;
+  endtask
+
+  // Abort the grants of a set and wait for the engine to empty
+  task automatic close_set(int members[$]);
+    cmd_enable = 1'b0;
+    foreach (members[k]) begin
+      open_connection(members[k], 64);
+    end
+    wait_commands(20000);
+    wait_idle();
+  endtask
+
+  // Compare the first descriptors of a set after a reset with the order of the bank rule
+  task automatic expect_order_from_reset(string label, int members[$], int expected[$]);
+    string seen;
+    string wanted;
+
+    start_engine();
+    recorded.delete();
+    recording = 1'b1;
+    open_set(members);
+    for (int waited = 0; recorded.size() < expected.size() && waited < 400; waited++) begin
+      wait_cycles(1);
+    end
+    recording = 1'b0;
+
+    // Report the whole order on a mismatch
+    seen = "";
+    wanted = "";
+    foreach (expected[k]) begin
+      wanted = $sformatf("%s %0d", wanted, expected[k]);
+      seen = (k < recorded.size()) ? $sformatf("%s %0d", seen, recorded[k]) : seen;
+    end
+    if (seen != wanted) begin
+      fail($sformatf("%s: descriptors%s, the bank rule gives%s", label, seen, wanted));
+    end else begin
+      note($sformatf("%s: first %0d descriptors in order%s", label, expected.size(), seen));
+    end
+    close_set(members);
+  endtask
+
+  // Late bar on the second candidate.
+  // A starved connection that waited behind a write-back of its bank (753,
+  // 986 and 257) bars its bank in the other groups for one cycle after its
+  // pick. The first candidate meets the write-back of its own bank in that
+  // cycle, so it is stored and nothing is picked.
+  task automatic expect_late_bar_orders();
+    expect_order_from_reset("late bar, second candidate of the current group", '{712, 718, 724, 725, 737, 747, 753},
+                            '{712, 718, 724, 725, 737, 747, 712, 718, 753, 724, 725, 737});
+    expect_order_from_reset("late bar, second candidate two places up", '{936, 937, 940, 942, 954, 971, 986},
+                            '{936, 937, 940, 942, 954, 971, 936, 937, 986, 940, 942, 954});
+    expect_order_from_reset("late bar, second candidate of the next group", '{200, 201, 217, 223, 257, 264, 271},
+                            '{200, 201, 217, 223, 264, 271, 257, 200, 201, 217, 223, 264});
+  endtask
+
+  // Pick order of fixed sets from a reset.
+  // Each order follows from the priorities of the specification, section Bank
+  // rule, where a candidate meets the write-back of the pick three cycles
+  // before it and the index of that pick is exempt.
+  task automatic test_pick_order();
+    // Second candidate in the current group, allowed
+    expect_order_from_reset("second candidate of the current group allowed", '{20, 21, 22, 24, 29},
+                            '{20, 21, 22, 29, 24, 20, 22, 21, 29, 24, 20, 22});
+
+    // Second candidate in the bank of the first, so none is picked and the first is stored
+    expect_order_from_reset("second candidate of the current group masked", '{20, 21, 22, 24, 28},
+                            '{20, 21, 22, 24, 28, 20, 21, 22, 24, 28, 20, 21});
+
+    // Both candidates in the next group
+    expect_order_from_reset("second candidate second of the next group", '{0, 1, 2, 56, 58},
+                            '{0, 1, 2, 58, 56, 0, 1, 2, 58, 56, 0, 1});
+
+    // A lone masked bit of the next group has no second candidate in A0.
+    // It is stored, picked in the next cycle, and the group after follows.
+    expect_order_from_reset("lone bit of the next group masked", '{0, 1, 2, 60, 65},
+                            '{0, 1, 2, 60, 65, 0, 1, 2, 60, 65, 0, 1});
+    expect_order_from_reset("lone bit of the next group masked, bit 31 after it", '{864, 865, 866, 924, 959},
+                            '{864, 865, 866, 924, 959, 864, 865, 866, 924, 959, 864, 865});
+
+    // One group wrapping onto itself, its first bit the index that W writes back
+    expect_order_from_reset("one group wrapping onto itself", '{23, 31},
+                            '{23, 31, 23, 23, 31, 23, 31, 23, 31, 31, 23, 31});
+
+    // Two groups in one bank
+    expect_order_from_reset("two groups in one bank", '{7, 75},
+                            '{7, 75, 7, 75, 7, 75, 7, 75, 7, 75, 7, 75});
+
+    // Pass-overs in both groups and across the wrap from group 31 to group 30
+    expect_order_from_reset("groups 30 and 31", '{965, 972, 981, 985, 993, 995, 1013, 1018},
+                            '{965, 972, 981, 985, 995, 993, 1018, 1013, 972, 965, 981, 985});
+
+    // Last bit of a group masked, the first of the next group taken as the second candidate
+    expect_order_from_reset("second candidate first of the next group", '{224, 225, 257, 264},
+                            '{224, 225, 257, 224, 264, 257, 225, 264, 224, 225, 257, 224});
+
+    // First bit of the next group masked while the register is full
+    expect_order_from_reset("next group masked with the register full", '{757, 761, 764, 789},
+                            '{757, 761, 764, 789, 757, 764, 761, 789, 761, 757, 764, 789});
+
+    // Late bar on the second candidate
+    expect_late_bar_orders();
+  endtask
+
+  // Run one test by its name
+  task automatic run_test(string name);
+    case (name)
       "bank_hazard": test_bank_hazard();
       "single": test_single();
       "one_bank": test_one_bank();
@@ -1267,8 +1680,29 @@ module mysid_engine_tb;
       "illegal": test_illegal();
       "reset": test_reset();
       "random": test_random();
+      "fixed_set": test_fixed_set();
+      "sparse_states": test_sparse_states();
+      "pick_order": test_pick_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
+
+  // Run the selected test, then the one that +then names
+  // The sign-off command takes a bounded number of runs, so a run may hold
+  // two tests. Each test starts with its own reset.
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    test_random_state = step_random(32'h2545_f491 ^ (seed * 32'h0101_0101));
+    link_random_state = step_random(32'h9e37_79b9 ^ (seed * 32'h0001_0001));
+    $display("[0] %s: seed %0d, period %0.3f ns, %0d connections", test_name, seed, period_ns, CONNECTIONS);
+
+    run_test(test_name);
+    if ($value$plusargs("then=%s", then_name)) begin
+      test_name = then_name;
+      $display("[%0d] %s: second test of the run", cycle, test_name);
+      run_test(test_name);
+    end
 
     $display("[%0d] %s: %0d descriptors, %0d drops, %0d aborts", cycle, test_name, descriptor_count,
              observed_drops, observed_aborts);

@@ -1,6 +1,6 @@
 diff -ruN a/tb/mysid_engine_tb.sv b/tb/mysid_engine_tb.sv
---- a/tb/mysid_engine_tb.sv	2026-12-21 22:51:45.928983106 +0000
-+++ b/tb/mysid_engine_tb.sv	2026-12-21 22:57:24.842561146 +0000
+--- a/tb/mysid_engine_tb.sv	2026-12-23 03:46:28.820507323 +0000
++++ b/tb/mysid_engine_tb.sv	2026-12-23 03:46:28.824509177 +0000
 @@ -17,6 +17,15 @@
    localparam int COMMAND_CREDIT_LATENCY = 3;
    localparam int DROP_LATENCY = 7;
@@ -17,7 +17,7 @@ diff -ruN a/tb/mysid_engine_tb.sv b/tb/mysid_engine_tb.sv
  
    // Ports
    logic clk = 1'b0;
-@@ -141,6 +150,68 @@
+@@ -142,6 +151,64 @@
    int lost_slots = 0;
    descriptor_t descriptor_seen;
  
@@ -79,20 +79,10 @@ diff -ruN a/tb/mysid_engine_tb.sv b/tb/mysid_engine_tb.sv
 +  int last_descriptor_index = -1;
 +  longint last_descriptor_cycle = 0;
 +
-+  // Descriptor order from a reset
-+  bit recording = 1'b0;
-+  int recorded[$];
-+
-   // Round-robin order
-   bit order_checking = 1'b0;
-   int owed[CONNECTIONS];
-@@ -211,9 +282,19 @@
-     end
- 
-     descriptor_count++;
-+    if (recording) begin
-+      recorded.push_back(index);
-+    end
+   // Descriptor order from a reset
+   bit recording = 1'b0;
+   int recorded[$];
+@@ -222,6 +289,13 @@
      if (order_checking) begin
        check_order(index);
      end
@@ -106,8 +96,8 @@ diff -ruN a/tb/mysid_engine_tb.sv b/tb/mysid_engine_tb.sv
      if (command_cycle.exists(index) && !first_descriptor_cycle.exists(index)) begin
        first_descriptor_cycle[index] = cycle;
      end
-@@ -231,6 +312,311 @@
-     end
+@@ -240,6 +314,311 @@
+     fixed_descriptor(index);
    endfunction
  
 +  // Allow a round of the others and six picks beyond it
@@ -418,7 +408,7 @@ diff -ruN a/tb/mysid_engine_tb.sv b/tb/mysid_engine_tb.sv
    // Monitor and top side of both credit links
    // Bench state changes at once so that later steps of the same edge see it.
    // The dut's inputs change by nonblocking assignment, after the dut has sampled them.
-@@ -246,6 +632,7 @@
+@@ -255,6 +634,7 @@
        reset_cycles++;
        if (reset_cycles == 1) begin
          scoreboard.reset();
@@ -426,7 +416,7 @@ diff -ruN a/tb/mysid_engine_tb.sv b/tb/mysid_engine_tb.sv
        end
        if (reset_cycles > RESET_SETTLE) begin
          if (desc_valid === 1'b1 || cmd_credit === 1'b1 || cmd_dropped === 1'b1 || cmd_aborted === 1'b1) begin
-@@ -267,6 +654,25 @@
+@@ -276,6 +656,25 @@
          reset_cycles = 0;
        end
  
@@ -452,7 +442,7 @@ diff -ruN a/tb/mysid_engine_tb.sv b/tb/mysid_engine_tb.sv
        // Take command credits
        if (cmd_credit) begin
          credit_pulses++;
-@@ -284,6 +690,16 @@
+@@ -293,6 +692,16 @@
            end else begin
              last_credit_latency = cycle - command_sent_cycles.pop_front();
            end
@@ -469,7 +459,7 @@ diff -ruN a/tb/mysid_engine_tb.sv b/tb/mysid_engine_tb.sv
          end
          if (command_credits > ENGINE_COMMAND_CREDITS) begin
            fail($sformatf("bench holds %0d command credits", command_credits));
-@@ -295,6 +711,15 @@
+@@ -304,6 +713,15 @@
          command_credits--;
          command_sent_cycles.push_back(cycle);
          scoreboard.command(command_t'(cmd_data));
@@ -485,7 +475,7 @@ diff -ruN a/tb/mysid_engine_tb.sv b/tb/mysid_engine_tb.sv
          command_cycle[int'(cmd_data[121:112])] = cycle;
          first_descriptor_cycle.delete(int'(cmd_data[121:112]));
        end
-@@ -340,6 +765,15 @@
+@@ -349,6 +767,15 @@
        end
        enable_low_cycles = cmd_enable ? 0 : enable_low_cycles + 1;
  
@@ -501,8 +491,18 @@ diff -ruN a/tb/mysid_engine_tb.sv b/tb/mysid_engine_tb.sv
        // Pop the top FIFO and return credits
        if (fifo_count != 0 && link_random_below(100) < pop_percent) begin
          fifo_count--;
-@@ -1248,6 +1682,339 @@
-     note($sformatf("traffic after reset done, %0d descriptors", descriptor_count));
+@@ -1275,7 +1702,8 @@
+   localparam int SPARSE_SETTLE_CYCLES = 200;
+   localparam int SPARSE_WINDOW_CYCLES = 3000;
+   localparam real SPARSE_121_RATE_MIN = 0.74;
+-  localparam real SPARSE_123_RATE_MIN = 0.74;
++  // C0 takes the set with three distinct banks to its target of 0.99 (specification, section Revision C0, Rates)
++  localparam real SPARSE_123_RATE_MIN = 0.99;
+   localparam int FULL_GRANT = 28'hfff_ffff;
+ 
+   // Overtake count of a fixed set at the ports
+@@ -1555,6 +1983,292 @@
+     end
    endtask
  
 +  // Wait for a descriptor of one connection
@@ -524,27 +524,6 @@ diff -ruN a/tb/mysid_engine_tb.sv b/tb/mysid_engine_tb.sv
 +      members.push_back(32 * g + 4 * ((position_step * g + position_first) % 8) + banks[g % banks.size()]);
 +    end
 +  endfunction
-+
-+  // Open a set with grants that outlast any window, and start picks
-+  task automatic open_set(int members[$]);
-+    cmd_enable = 1'b0;
-+    foreach (members[k]) begin
-+      open_connection(members[k], 64);
-+      feed(members[k], 28'hfff_ffff);
-+    end
-+    wait_commands(20000);
-+    cmd_enable = 1'b1;
-+  endtask
-+
-+  // Abort the grants of a set and wait for the engine to empty
-+  task automatic close_set(int members[$]);
-+    cmd_enable = 1'b0;
-+    foreach (members[k]) begin
-+      open_connection(members[k], 64);
-+    end
-+    wait_commands(20000);
-+    wait_idle();
-+  endtask
 +
 +  // Count the descriptors of a fixed set over a window of cycles.
 +  // A FEED without bytes for another connection is sent at a fixed period when asked.
@@ -759,35 +738,6 @@ diff -ruN a/tb/mysid_engine_tb.sv b/tb/mysid_engine_tb.sv
 +    end
 +  endtask
 +
-+  // Compare the first descriptors of a set after a reset with the picker's order
-+  task automatic expect_order_from_reset(string label, int members[$], int expected[$]);
-+    string seen;
-+    string wanted;
-+
-+    start_engine();
-+    recorded.delete();
-+    recording = 1'b1;
-+    open_set(members);
-+    for (int waited = 0; recorded.size() < expected.size() && waited < 400; waited++) begin
-+      wait_cycles(1);
-+    end
-+    recording = 1'b0;
-+
-+    // Report the whole order on a mismatch
-+    seen = "";
-+    wanted = "";
-+    foreach (expected[k]) begin
-+      wanted = $sformatf("%s %0d", wanted, expected[k]);
-+      seen = (k < recorded.size()) ? $sformatf("%s %0d", seen, recorded[k]) : seen;
-+    end
-+    if (seen != wanted) begin
-+      fail($sformatf("%s: descriptors%s, the picker gives%s", label, seen, wanted));
-+    end else begin
-+      note($sformatf("%s: first %0d descriptors in order%s", label, expected.size(), seen));
-+    end
-+    close_set(members);
-+  endtask
-+
 +  // Sets of the review findings and swaps meeting arrivals, commands and resets
 +  task automatic test_swaps();
 +    int members[$];
@@ -835,20 +785,27 @@ diff -ruN a/tb/mysid_engine_tb.sv b/tb/mysid_engine_tb.sv
 +                            '{7, 75, 7, 75, 7, 75, 7, 75, 7, 75, 7, 75});
 +    expect_order_from_reset("eight connections of group 30", '{965, 972, 981, 985, 993, 995, 1013, 1018},
 +                            '{965, 972, 981, 985, 995, 993, 1018, 1013, 972, 965, 981, 985});
++
++    // No swap comes up in the first twelve picks of these sets, so C0 keeps their A0 order
++    expect_late_bar_orders();
 +    report_bounds("later bits");
 +  endtask
 +
-   // Run the selected test
-   initial begin
-     void'($value$plusargs("test=%s", test_name));
-@@ -1267,9 +2034,14 @@
+   // Open a set with grants that outlast any window, and start picks
+   task automatic open_set(int members[$]);
+     cmd_enable = 1'b0;
+@@ -1680,6 +2394,8 @@
        "illegal": test_illegal();
        "reset": test_reset();
        "random": test_random();
 +      "rates": test_rates();
 +      "swaps": test_swaps();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
+       "fixed_set": test_fixed_set();
+       "sparse_states": test_sparse_states();
+       "pick_order": test_pick_order();
+@@ -1704,6 +2420,9 @@
+       run_test(test_name);
+     end
  
 +    report_bounds(test_name);
 +    note($sformatf("overtaken by at most %0d descriptors of others in the run (%0d eligible)", run_overtake_worst,

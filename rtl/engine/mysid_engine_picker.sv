@@ -30,14 +30,16 @@ module mysid_engine_picker
   logic [31:0] remaining;
 
   // P1 state: next group that holds an eligible bit
-  logic next_valid;
   logic [GROUP_BITS-1:0] next_group;
   logic [GROUPS-1:0] next_one_hot;
   logic [GROUPS-1:0] next_above;
 
-  // Starved connection
+  // Starved connection, and the bank barred after its late pick
   logic starve_valid;
   logic [INDEX_BITS-1:0] starve_index;
+  logic starve_late;
+  logic late_valid;
+  logic [INDEX_BITS-1:0] late_index;
 
   assign padded = (GROUPS * 32)'(eligible);
 
@@ -63,14 +65,14 @@ module mysid_engine_picker
   // Build the bank masks
   logic [BANKS-1:0] write_bank;
   logic [BANKS-1:0] starve_bar;
+  logic [BANKS-1:0] late_bar;
   logic [BANKS-1:0] bank_free;
-  logic [BANKS-1:0] bank_open;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_mask
     assign write_bank[bank] = write_valid && (write_index[1:0] == 2'(bank));
     assign starve_bar[bank] = starve_valid && (starve_index[1:0] == 2'(bank));
+    assign late_bar[bank] = late_valid && (late_index[1:0] == 2'(bank));
     assign bank_free[bank] = !command_bar[bank] && !starve_bar[bank];
-    assign bank_open[bank] = bank_free[bank] && !write_bank[bank];
   end
 
   // Spare the connection that W writes back, since its record is forwarded
@@ -80,153 +82,246 @@ module mysid_engine_picker
 
   assign write_position = 32'b1 << write_index[4:0];
 
+  // Hold the late bar to the groups other than the starved connection's own
+  logic [BANKS-1:0] current_free;
+  logic [BANKS-1:0] current_open;
+  logic [BANKS-1:0] next_free;
+  logic [BANKS-1:0] next_open;
+
+  assign current_free = bank_free & ~(late_bar & {BANKS{current_group != late_index[INDEX_BITS-1:5]}});
+  assign current_open = current_free & ~write_bank;
+  assign next_free = bank_free & ~(late_bar & {BANKS{next_group != late_index[INDEX_BITS-1:5]}});
+  assign next_open = next_free & ~write_bank;
+
   always_comb begin
-    allow_current = {8{bank_open}};
-    allow_next = {8{bank_open}};
+    allow_current = {8{current_open}};
+    allow_next = {8{next_open}};
     if (write_valid && (write_index[INDEX_BITS-1:5] == current_group)) begin
-      allow_current = allow_current | (write_position & {8{bank_free}});
+      allow_current = allow_current | (write_position & {8{current_free}});
     end
     if (write_valid && (write_index[INDEX_BITS-1:5] == next_group)) begin
-      allow_next = allow_next | (write_position & {8{bank_free}});
+      allow_next = allow_next | (write_position & {8{next_free}});
     end
   end
 
-  // P2: next allowed bit in the current group, else the first in the next group
+  // Spread the set bits upwards in log steps, counting one and two of them
+  function automatic logic [63:0] spread_two(logic [31:0] request);
+    logic [31:0] one;
+    logic [31:0] two;
+    one = request;
+    two = '0;
+    for (int shift = 1; shift < 32; shift = shift * 2) begin
+      two = two | (two << shift) | (one & (one << shift));
+      one = one | (one << shift);
+    end
+    return {two, one};
+  endfunction
+
+  // Reduce a word in a tree to whether it holds a first and a second bit,
+  // whether its first bit is masked and whether its second bit is allowed.
+  // The decisions take these, which settle before the spread bits.
+  function automatic logic [3:0] tally(logic [31:0] request, logic [31:0] allow);
+    logic [31:0] found;
+    logic [31:0] pair;
+    logic [31:0] masked;
+    logic [31:0] later;
+    found = request;
+    pair = '0;
+    masked = request & ~allow;
+    later = '0;
+    for (int width = 1; width < 32; width = width * 2) begin
+      for (int low = 0; low < 32; low = low + 2 * width) begin
+        later[low] = pair[low] ? later[low] : (found[low] ? (found[low+width] && !masked[low+width]) : later[low+width]);
+        pair[low] = pair[low] || pair[low+width] || (found[low] && found[low+width]);
+        masked[low] = found[low] ? masked[low] : masked[low+width];
+        found[low] = found[low] || found[low+width];
+      end
+    end
+    return {later[0], pair[0], found[0], masked[0]};
+  endfunction
+
+  // P2: first two eligible bits after the last index, and the first of the next group
+  logic [31:0] current_request;
+  logic [31:0] current_one;
+  logic [31:0] current_two;
   logic [31:0] current_first;
-  logic [31:0] current_after;
+  logic [31:0] current_second;
   logic current_found;
+  logic current_pair;
+  logic current_masked;
+  logic current_later_allowed;
+  logic [31:0] next_one;
+  logic [31:0] next_two;
   logic [31:0] next_first;
-  logic [31:0] next_after;
+  logic [31:0] next_second;
   logic next_found;
-  logic [4:0] current_position;
-  logic [4:0] next_position;
+  logic next_pair;
+  logic next_masked;
+  logic next_later_allowed;
 
-  mysid_engine_first #(
-    .WIDTH(32)
-  ) u_current_first (
-    .request(word_current & remaining & allow_current),
-    .first(current_first),
-    .above(current_after),
-    .found(current_found)
-  );
+  assign current_request = word_current & remaining;
+  assign {current_two, current_one} = spread_two(current_request);
+  assign {next_two, next_one} = spread_two(word_next);
+  assign current_first = current_request & ~(current_one << 1);
+  assign current_second = current_request & (current_one << 1) & ~(current_two << 1);
+  assign {current_later_allowed, current_pair, current_found, current_masked} = tally(current_request, allow_current);
+  assign next_first = word_next & ~(next_one << 1);
+  assign next_second = word_next & (next_one << 1) & ~(next_two << 1);
+  assign {next_later_allowed, next_pair, next_found, next_masked} = tally(word_next, allow_next);
 
-  mysid_engine_first #(
-    .WIDTH(32)
-  ) u_next_first (
-    .request(word_next & allow_next),
-    .first(next_first),
-    .above(next_after),
-    .found(next_found)
-  );
+  // Take the first eligible bit, which the masks may hide
+  logic [31:0] natural_first;
+  logic [4:0] natural_position;
+  logic [INDEX_BITS-1:0] natural_index;
+  logic natural_found;
+  logic skipped;
 
-  mysid_engine_encoder #(
-    .WIDTH(32),
-    .BITS(5)
-  ) u_current_position (
-    .one_hot(current_first),
-    .binary(current_position)
-  );
+  assign natural_found = current_found || next_found;
+  assign natural_first = current_found ? current_first : next_first;
+  assign natural_index = {current_found ? current_group : next_group, natural_position};
+  assign skipped = current_found ? current_masked : next_masked;
 
   mysid_engine_encoder #(
     .WIDTH(32),
     .BITS(5)
-  ) u_next_position (
-    .one_hot(next_first),
-    .binary(next_position)
+  ) u_natural_position (
+    .one_hot(natural_first),
+    .binary(natural_position)
+  );
+
+  // Take the eligible bit after it, in its own group or else in the next group.
+  // A next group that wraps back to the current one holds no later bit unless one lies up to the last index.
+  logic wrap_back;
+  logic later_found;
+  logic later_allowed;
+  logic [31:0] later_first;
+  logic [31:0] later_after;
+  logic [GROUP_BITS-1:0] later_group;
+  logic [4:0] later_position;
+
+  assign wrap_back = (next_group == current_group) && !(|(word_next & ~remaining));
+
+  always_comb begin
+    if (current_pair) begin
+      later_found = 1'b1;
+      later_allowed = current_later_allowed;
+      later_first = current_second;
+      later_after = current_two << 1;
+      later_group = current_group;
+    end else if (current_found) begin
+      later_found = next_found && !wrap_back;
+      later_allowed = !next_masked;
+      later_first = next_first;
+      later_after = next_one << 1;
+      later_group = next_group;
+    end else begin
+      later_found = next_pair;
+      later_allowed = next_later_allowed;
+      later_first = next_second;
+      later_after = next_two << 1;
+      later_group = next_group;
+    end
+  end
+
+  mysid_engine_encoder #(
+    .WIDTH(32),
+    .BITS(5)
+  ) u_later_position (
+    .one_hot(later_first),
+    .binary(later_position)
   );
 
   // Pick the starved connection as soon as its bank is open to it
   logic starve_ready;
   logic advance;
+  logic take_natural;
+  logic pass_over;
+  logic take_later;
+  logic stop_at_natural;
   logic switch_group;
 
   assign starve_ready = starve_valid && !command_bar[starve_index[1:0]] && (!write_bank[starve_index[1:0]] || (write_index == starve_index));
   assign advance = pick_allowed && !starve_ready;
-  assign switch_group = advance && !current_found && next_valid;
-  assign pick_valid = pick_allowed && (starve_ready || current_found || next_found);
+
+  // Pass over at most one masked bit a cycle, and only into an empty register.
+  // The later bit may be picked only when the masked one is stored, so no
+  // eligible connection is jumped without being remembered.
+  assign take_natural = advance && natural_found && !skipped;
+  assign pass_over = advance && natural_found && skipped && !starve_valid;
+  assign take_later = pass_over && later_found && later_allowed;
+
+  // Decide the group move from reductions of the words alone, so that it
+  // settles early enough for P1's late select. P2 that leaves a group without
+  // a pick waits in front of the next group's first bit, which passes over
+  // nothing that the register does not hold.
+  logic lone_masked;
+  logic beyond;
+
+  assign lone_masked = |(current_request & ~allow_current);
+
+  always_comb begin
+    if (current_found) begin
+      switch_group = advance && !current_pair && lone_masked && !starve_valid && next_found && !wrap_back;
+    end else begin
+      switch_group = advance && next_found;
+    end
+  end
+
+  assign beyond = switch_group && current_found;
+  assign stop_at_natural = take_natural || (pass_over && !beyond);
+  assign pick_valid = pick_allowed && (starve_ready || take_natural || take_later);
 
   always_comb begin
     if (starve_ready) begin
       pick_index = starve_index;
-    end else if (current_found) begin
-      pick_index = {current_group, current_position};
+    end else if (skipped) begin
+      pick_index = {later_group, later_position};
     end else begin
-      pick_index = {next_group, next_position};
+      pick_index = natural_index;
     end
   end
 
-  // Find the first eligible bit that the masks hide
-  logic [31:0] natural_current;
-  logic natural_in_current;
-  logic [31:0] natural_next;
-  logic [4:0] natural_current_position;
-  logic [4:0] natural_next_position;
-  logic [INDEX_BITS-1:0] natural_index;
-  logic skipped;
-
-  logic [31:0] natural_next_after;
-
-  // Only the first bit of the unmasked words is needed here
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] natural_current_after;
-  logic natural_next_found;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  mysid_engine_first #(
-    .WIDTH(32)
-  ) u_natural_current (
-    .request(word_current & remaining),
-    .first(natural_current),
-    .above(natural_current_after),
-    .found(natural_in_current)
-  );
-
-  mysid_engine_first #(
-    .WIDTH(32)
-  ) u_natural_next (
-    .request(word_next),
-    .first(natural_next),
-    .above(natural_next_after),
-    .found(natural_next_found)
-  );
-
-  mysid_engine_encoder #(
-    .WIDTH(32),
-    .BITS(5)
-  ) u_natural_current_position (
-    .one_hot(natural_current),
-    .binary(natural_current_position)
-  );
-
-  mysid_engine_encoder #(
-    .WIDTH(32),
-    .BITS(5)
-  ) u_natural_next_position (
-    .one_hot(natural_next),
-    .binary(natural_next_position)
-  );
-
-  assign natural_index = natural_in_current ? {current_group, natural_current_position} : {next_group, natural_next_position};
-  assign skipped = natural_in_current ? |(natural_current & ~allow_current) : |(natural_next & ~allow_next);
-
-  // Remember one skipped connection and bar its bank until it is picked
+  // Remember the passed-over connection and bar its bank until it is picked
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       starve_valid <= 1'b0;
     end else if (pick_allowed && starve_ready) begin
       starve_valid <= 1'b0;
-    end else if (advance && skipped) begin
+    end else if (pass_over) begin
       starve_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && skipped && !starve_valid) begin
+    if (pass_over) begin
       starve_index <= natural_index;
     end
   end
 
-  // Move P2 along its group, or over to the group that P1 found
+  // Bar the bank in other groups for one more cycle after a starved
+  // connection that had to wait behind the write-back of another connection
+  // of its bank. Its bank was then written in two adjacent cycles, and a pick
+  // of the same bank from another group right after it would keep a sparse
+  // set in a loop that loses two slots for every three picks.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      starve_late <= 1'b0;
+      late_valid <= 1'b0;
+    end else begin
+      if (pass_over) begin
+        starve_late <= 1'b0;
+      end else if (starve_valid && write_bank[starve_index[1:0]] && (write_index != starve_index)) begin
+        starve_late <= 1'b1;
+      end
+      late_valid <= pick_allowed && starve_ready && starve_late;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_index <= starve_index;
+  end
+
+  // Move P2 to its pick, onto the bit that it passed over, or in front of a group
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       current_one_hot <= '0;
@@ -241,12 +336,12 @@ module mysid_engine_picker
     if (switch_group) begin
       current_group <= next_group;
     end
-    if (advance && current_found) begin
-      remaining <= current_after;
-    end else if (switch_group && next_found) begin
-      remaining <= next_after;
-    end else if (switch_group && !natural_in_current && !starve_valid) begin
-      remaining <= natural_next_after;
+    if (take_later) begin
+      remaining <= later_after;
+    end else if (stop_at_natural && current_found) begin
+      remaining <= current_one << 1;
+    end else if (stop_at_natural) begin
+      remaining <= next_one << 1;
     end else if (switch_group) begin
       remaining <= '1;
     end
@@ -261,7 +356,11 @@ module mysid_engine_picker
   logic switch_found;
   logic [GROUPS-1:0] wrap_first;
   logic [GROUPS-1:0] wrap_above;
+
+  // The search gives an all-zero one-hot when it finds no group
+  /* verilator lint_off UNUSEDSIGNAL */
   logic wrap_found;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [GROUP_BITS-1:0] stay_group;
   logic [GROUP_BITS-1:0] switch_group_index;
   logic [GROUP_BITS-1:0] wrap_group;
@@ -339,10 +438,8 @@ module mysid_engine_picker
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      next_valid <= 1'b0;
       next_one_hot <= '0;
     end else begin
-      next_valid <= wrap_found;
       next_one_hot <= found_one_hot;
     end
   end
