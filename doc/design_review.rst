@@ -258,8 +258,8 @@ bench with the C0 patch applied, and every one passes on the C0 RTL.
        of 40 random fixed sets starved a connection.
      - high
      - P2 passes over at most one eligible bit a cycle, and only into an
-       empty register, and otherwise makes no pick. Built in C0. A0 and B0
-       keep the fault as released.
-     - C0 engine overtake assertion in every run and ``swaps``, models
-       ``engine_c0_one_group`` and
+       empty register, and otherwise makes no pick. Built in every
+       revision (Mysid-TG specification, section Bank rule).
+     - engine ``fixed_set``, C0 engine overtake assertion in every run and
+       ``swaps``, models ``engine_c0_one_group`` and
        ``engine_c0_one_group_without_fair_pass_over``

@@ -219,8 +219,9 @@ register nearest the mean at the slow corner, named with
      - south
      - ``clk``, ``ring_clk``
      - 4 ns in ``shift``, 480 ps in ``func``
-     - ``scan_en`` and ``test_mode`` are static in each mode, and the last
-       chain is timed on ``ring_clk``
+     - ``scan_en`` is timed in ``shift`` on both clocks and is 0 in
+       ``func``, ``test_mode`` is static in each mode, and the last chain is
+       timed on ``ring_clk``
    * - ``rst_n``, ``ring_rst_n``
      - south
      -
@@ -407,10 +408,6 @@ The controller across the die must do the following:
   set gets one descriptor a cycle unless its pattern repeats a bank in
   adjacent groups, so the rule is needed there only for sets that share a
   bank.
-* In A0 and B0, do not hold a set of eligible connections fixed with ids
-  that share a bank, such as 0, 1, 4 and 8: one of them can be left
-  unserved for as long as the set stays the same. Revision C0 serves
-  every eligible connection.
 * Keep the header length plus the payload length of every segment at most
   1,514 bytes, so that no frame exceeds 1,518 bytes with its FCS. The
   segment size given at OPEN must respect this for the connection's
@@ -418,9 +415,11 @@ The controller across the die must do the following:
 * Write every template, its four columns and its info word, after power-up
   and before any command names it. The templates survive a core reset and
   need not be written again after one.
-* Rewrite a template only while CONTROL.enable is 0 and STATUS.idle is 1. A
-  template rewritten while frames use it gives frames that mix old and new
-  columns. Idle shows only once every granted byte and FIN has been sent.
+* Rewrite a template only while CONTROL.enable is 0 and STATUS.idle is 1.
+  This rule does not bar writes during a core reset, whose outcome the
+  interface gives (section Core reset alone). A template rewritten while
+  frames use it gives frames that mix old and new columns. Idle shows only
+  once every granted byte and FIN has been sent.
 * Leave at least eight ``ring_clk`` cycles at each block between a
   TEMPLATE_DATA write that sends a column or info word, or a SNAPSHOT write,
   and the next TEMPLATE_DATA or SNAPSHOT write to the same block. Check

@@ -240,11 +240,11 @@ does a dense set of connections spread over the banks of their engines
 (index bits 1:0), and up to three connections in one bank. Three patterns
 within one engine fall short of it:
 
-* Four or more connections that all sit in one bank get between one frame
-  every two cycles and about two in three between them.
+* Four or more connections that all sit in one bank get five frames in
+  eight cycles between them.
 * A sparse set with one eligible connection in each 32-bit group of
   indices, whose banks repeat every third pick, gets about three frames in
-  four cycles.
+  four cycles, whatever the engine did before.
 * A connection that streams alone loses some slots for every command that
   arrives for another connection in its bank. The Mysid-TG specification
   gives the count in its section Bank rule.
@@ -252,17 +252,14 @@ within one engine fall short of it:
 The first two are avoided when connection ids are spread evenly over all
 four values of index bits 1:0.
 
-Revision C0 changes the engine's picker. A sparse set whose banks repeat
-every third pick then gets one frame a cycle when the three banks of the
-pattern differ, and stays near three frames in four cycles when the
-pattern repeats a bank in adjacent groups (banks 1, 2, 1). Four or more
-connections in one bank get five frames in eight cycles between them. In
-A0 and B0 some fixed sets of eligible connections leave one connection
-unserved for as long as the set stays the same, for example 0, 1, 4 and 8
-with no command, where 8 is never served.
-C0 serves every eligible connection within a bounded number of frames of
-the others. The Mysid-TG specification gives the rules and bounds in its
-section Revision C0.
+Every revision serves every eligible connection within the bound of
+section Where requests meet, and four or more connections in one bank get
+five frames in eight cycles between them. Revision C0 changes the engine's
+picker so that a sparse set whose banks repeat every third pick gets one
+frame a cycle when the three banks of the pattern differ. It stays at
+about three frames in four cycles when the pattern repeats a bank in
+adjacent groups (banks 1, 2, 1). The Mysid-TG specification gives the rules
+and bounds in its sections Bank rule and Revision C0.
 
 Register ring
 =============
@@ -323,7 +320,8 @@ Registers
      - CONTROL
      - RW
      - 0
-     - bit 0 enable: the engines pick connections only while it is 1
+     - bit 0 enable: the engines pick connections only while it is 1.
+       Bits 31:1 read 0.
    * - 0x01
      - STATUS
      - R, W1C
@@ -375,8 +373,9 @@ Registers
      - 0
      - sessions aborted by OPEN
 
-Reads of any other address return 0, and writes to them are ignored, as are
-writes to read-only registers and to STATUS bits 0 and 2. The counters are
+Reads of TEMPLATE_DATA, SNAPSHOT and any unlisted address return 0. Writes
+to unlisted addresses are ignored, as are writes to read-only registers and
+to STATUS bits 0 and 2. The counters are
 32 bits wide except the 48-bit byte count, wrap around, and clear on a core
 reset. A counter read returns the snapshot taken by the last completed
 SNAPSHOT write, and 0 after a ring reset until the first snapshot completes.
@@ -423,11 +422,12 @@ at least eight ``ring_clk`` cycles between the data word of a sending write
 and the data word of the next TEMPLATE_DATA or SNAPSHOT write to the same
 node. Writes to other registers and to other nodes may go on meanwhile.
 TEMPLATE_DATA writes with a word of 33 to 63 are ignored without setting
-overrun.
+overrun, also while a request is pending.
 
-Write templates only while CONTROL.enable is 0 and STATUS.idle is 1. A
-template rewritten while frames use it gives frames that mix old and new
-32-byte columns.
+Write templates only while CONTROL.enable is 0 and STATUS.idle is 1. This
+rule does not bar writes during a core reset, whose outcome section Core
+reset alone gives. A template rewritten while frames use it gives frames
+that mix old and new 32-byte columns.
 
 Counter snapshots
 -----------------
@@ -471,11 +471,13 @@ Where requests meet
      - the command waits at most three cycles and then enters, and no record
        is lost or read stale
    * - eligible connections of one engine and the picker
-     - each is passed over by at most four picks of others while the
-       eligible set spans two banks, and at most six in one bank
+     - counted from a connection's last pick, at most four picks of
+       connections picked more recently than it come before its next pick,
+       six while the set sits in one bank, and four more for each command
+       for its bank in that time
    * - several eligible connections in one bank
      - none is starved, up to three get one descriptor a cycle between them,
-       and four or more between one every two cycles and about two in three
+       and four or more five in eight cycles
    * - descriptors of different engines
      - served round-robin by the top at one a cycle, and the order between
        engines is free
@@ -501,7 +503,9 @@ Resets
 ======
 
 Each reset is asserted asynchronously at its pin and takes effect two edges
-of its own clock later. It is released through a synchronizer, so the
+of its own clock later. A node serves the ring words that it samples at the
+first two ``ring_clk`` edges after ``ring_rst_n`` falls, and none from the
+third. The reset is released through a synchronizer, so the
 logic behind it leaves reset four or five edges of its own clock after the
 pin rises. No port accepts a transfer while the logic behind it is in reset:
 ``cmd_ready`` and ``mac_valid`` are low during a core reset, and a ring node
@@ -530,7 +534,10 @@ Core reset alone
   carried out. The refusal and the status bit come from the same
   synchronized signal, so the first sending write after a read of STATUS
   with bit 2 clear is accepted. A request already pending when the reset
-  starts either completes or is dropped with overrun set.
+  starts always completes without overrun: the core carries it out before
+  the reset or, once the reset has ended, after it. A column or info word
+  may then be written twice with the same bytes, and a SNAPSHOT that
+  completes after the reset takes the cleared counters.
 * CONTROL, TEMPLATE_ADDRESS and the staged template words keep their values,
   because they are in the ring domain. The generator resumes picking with
   the enable that CONTROL holds.
@@ -553,8 +560,9 @@ Ring reset alone
 * CONTROL clears, so the engines stop picking. Commands are still carried
   out and frames already picked still leave.
 * STATUS.overrun, TEMPLATE_ADDRESS and the staged template words clear.
-  Counter reads return 0 until the first snapshot after the reset. A request
-  sent to the core before the ring reset is always carried out.
+  A template request sent to the core before the ring reset is always
+  carried out. A pending SNAPSHOT is lost, and counter reads return 0 until
+  a SNAPSHOT written after the reset completes.
 * The first header that the node samples after its internal reset has
   ended is taken. Headers that reach it within five ``ring_clk`` cycles
   after ``ring_rst_n`` rises may still return with taken clear, and you

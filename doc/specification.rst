@@ -492,7 +492,39 @@ bank that W writes in the operation's R1 cycle. The picker applies the rule
 by masking that bank in its search, except for the index that W's operation
 holds, which is forwarded.
 
-Two further bars keep the mask from starving anyone:
+P2 never jumps an eligible connection without remembering it. It looks at
+two candidates: the first eligible bit after its last index, allowed or
+masked, in the current group or else the first eligible bit of the next
+group, and the next eligible bit after that one. The second candidate lies
+in the same group as the first, or is the first eligible bit of the next
+group when the first lies in the current group. P2 picks in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - priority
+     - pick
+   * - 1
+     - the starved connection, when its bank is open to it
+   * - 2
+     - the first candidate, when it is allowed
+   * - 3
+     - the second candidate, when the first is masked, the starvation
+       register is empty and the second is allowed. The first candidate is
+       passed over and goes into the starvation register.
+   * - 4
+     - none. When the first candidate is masked and the register is empty
+       but the second is missing or masked, the first goes into the
+       register and P2 stays on it. When the first candidate is masked and
+       the register is full, P2 stays in front of it.
+
+P2 moves into the group of its pick, or of the candidate that it stored.
+Where it stores the last eligible bit of its group and picks nothing, it
+moves in front of the first eligible bit of the next group instead. It
+thus passes over at most one bit a cycle, and only into an empty register.
+Three further bars keep the mask from starving anyone and from locking a
+set into a slow pattern:
 
 * When the mask makes the picker pass over an eligible connection, the picker
   remembers that connection and bars every other pick from its bank, the
@@ -503,6 +535,12 @@ Two further bars keep the mask from starving anyone:
   command's bank, the exempt index included. The command then waits at most
   three cycles. Without the bar, a command could wait for as long as one busy
   connection in its bank kept being picked.
+* When the starved connection had to wait behind the write-back of another
+  connection of its bank, its bank stays barred for one more cycle after its
+  pick, in every group but the starved connection's own. Its bank was then
+  written in two adjacent cycles, and a pick of the same bank from another
+  group right after it would hold a sparse set in a pattern that loses two
+  slots for every three picks.
 
 The starvation bar bounds how long a passed-over connection waits. From the
 cycle after the pass-over, no other index of its bank enters P2, so only the
@@ -519,17 +557,22 @@ With these rules, one connection alone gets one descriptor a cycle, and so
 does a dense set of eligible connections that spans two or more banks, or
 a set whose banks rotate through all four. Up to three connections in one
 bank also get one a cycle, because the connection that W writes back is
-exempt from the mask. An eligible connection is passed over by at most four
-picks when the eligible set spans two banks and at most six when it sits in
-one bank. The design falls below one descriptor a cycle in three cases:
+exempt from the mask. Counted from a connection's last pick, at most four
+picks of connections picked more recently than it come before its next pick
+while the eligible set spans two banks, six while it sits in one bank, and
+four more for each command for its bank in that time. The design falls
+below one descriptor a cycle in three cases:
 
 * Four or more eligible connections that all sit in one bank share that
-  bank's single port and get between one descriptor every two cycles and
-  about two in three between them.
+  bank's single port and get five descriptors in eight cycles between them,
+  because the stored connection waits for the write-backs of the three
+  picks of its bank before it.
 * A sparse set, with one eligible connection in each 32-bit group, whose
-  banks repeat every third pick gets about three descriptors in four
-  cycles. Each pick then meets the write-back of the pick three ahead of it
-  in its bank, and P2 has no other candidate in its group.
+  banks repeat every third pick gets 0.762 descriptors a cycle, three in
+  four and a slot gained where the pattern wraps from group 31 to group 0.
+  Each pick then meets the write-back of the pick three ahead of it in its
+  bank, and P2 has no other candidate in its group. The figure holds from
+  every state of the picker, for banks 1, 2, 3 as for banks 1, 2, 1.
 * A connection that streams alone loses five slots to each command for
   another index of its bank. Three are lost while the command waits behind
   the connection's picks in R1, R2 and U, one is the slot that the command
@@ -540,9 +583,8 @@ one bank. The design falls below one descriptor a cycle in three cases:
 
 The controller avoids the first two by spreading connection ids evenly over
 all four values of index bits 1:0. Four engines together still fill the MAC
-link in the second case. Revision C0 removes the second limit with a second
-group ahead, and also serves every eligible connection, which A0 and B0 do
-not in some fixed sets (section Revision C0).
+link in the second case. Revision C0 removes the second limit for three
+distinct banks with a second group ahead (section Revision C0).
 
 .. list-table::
    :header-rows: 1
@@ -562,10 +604,14 @@ not in some fixed sets (section Revision C0).
      - 1.000
    * - connections 0, 4, 8 and 12 (one bank)
      - engine ``one_bank``
-     - 0.666
+     - 0.625
    * - connections 0, 4, 8, 12, 1 and 6
      - engine ``one_bank``
-     - 0.896
+     - 0.706
+   * - one per 32-bit group, banks repeating 1, 2, 1 or 1, 2, 3, from
+       seven picker states each
+     - engine ``sparse_states``
+     - 0.762
    * - connections 105, 109 and 113 (one bank)
      - engine ``one_bank``
      - 1.000
@@ -578,25 +624,19 @@ not in some fixed sets (section Revision C0).
    * - 9 connections over 3 banks in one group
      - RTL bring-up
      - 0.997
-   * - connections 0, 4, 8 and 12, served 40, 26, 27 and 26 times
-     - RTL bring-up
-     - 0.595
-   * - one per 32-bit group, banks repeating 1, 2, 3
-     - RTL bring-up
-     - 0.727
    * - one connection, credits returned 20 cycles late
      - RTL bring-up
      - 0.465
 
 The runs named RTL bring-up were made on the engine alone while its RTL was
-written, and are not part of the bench. The second limit above is measured
-only there.
+written, and are not part of the bench.
 
 The one-bank set gets more than one descriptor in two cycles, because the
 connection that W writes back is exempt from the mask and can be picked
 again at once. In ``one_bank`` no connection waited for more than five
-descriptors of the others with four connections in the bank, and 13 with
-six.
+descriptors of the others with four connections in the bank, and six with
+six. The ``fixed_set`` run holds fixed sets, 0, 1, 4 and 8 among them, to
+the bound above at the ports.
 
 The bitmap is updated in W, so a connection can be picked up to four more
 times after it stops being eligible. Such a pick finds nothing to send in U,
@@ -1126,7 +1166,8 @@ every budget counts from the mean clock arrival at the registers.
      - 6 ns less 30 ps
    * - ``scan_*``
      - south
-     - ``clk``, and ``ring_clk`` for the last chain
+     - ``clk``, and ``ring_clk`` for the last chain and for ``scan_en`` into
+       the ``ring_clk`` flops
      - 4 ns in ``shift``, 480 ps in ``func``
      - 6 ns less 30 ps in ``shift``
    * - ``clk``, ``rst_n``
@@ -1173,9 +1214,11 @@ pin would delay the gate's enable too. Its MAC outputs get 500 ps, because
 the top counts their 400 ps from the mean of its own registers, and the
 builder's registers are clocked after those. The builder keeps
 941 - 500 - 30 = 411 ps from its mean clock arrival to the pin. In ``shift``
-the partitions' scan ports get 4.5 ns, the top's 4 ns plus 500 ps of
-buffered wire from the south edge. In ``func`` they keep the 600 ps link
-budget.
+the partitions' scan ports, ``scan_en`` included, get 4.5 ns, the top's
+4 ns plus 500 ps of buffered wire from the south edge. In ``func`` the
+chains keep the 600 ps link budget. ``test_mode`` is held at its value in
+each mode, and ``scan_en`` at 0 in ``func``. In ``shift`` ``scan_en`` is
+timed like the chains, for setup and hold, at every level.
 
 Interface budgets
 -----------------
@@ -1825,15 +1868,15 @@ record B0 ECO).
 Revision C0
 ===========
 
-C0 removes the one functional limit of release 1.2. A sparse eligible set,
-with one connection in each 32-bit group and banks that repeat every third
-pick, gets about three descriptors in four cycles in A0 and B0, because
-each pick meets the write-back of the pick three ahead of it in its bank,
-P2 has no other candidate in its group, and the next group's only bit is
-masked. In C0, P1 hands P2 a second group ahead, and P2 picks from it in
-that case. C0 is derived from B0. It keeps B0's limits (10 ps of hold
-uncertainty and 90 ps of data-net transition), and A0 and B0 stay as
-released and are built from the same checkout.
+C0 removes the sparse-set limit of section Bank rule for three distinct
+banks. A sparse eligible set, with one connection in each 32-bit group and
+banks that repeat every third pick, gets 0.762 descriptors a cycle in A0 and
+B0, because each pick meets the write-back of the pick three ahead of it in
+its bank, P2 has no other candidate in its group, and the next group's only
+bit is masked. In C0, P1 hands P2 a second group ahead, and P2 picks from
+it in that case. C0 is derived from B0. It keeps B0's limits (10 ps of hold
+uncertainty and 90 ps of data-net transition), and A0 and B0 are built from
+the same checkout.
 
 Picker
 ------
@@ -1849,47 +1892,17 @@ uses none, until P2 stays in its group for a cycle and P1 searches again.
 A slot can then be lost where a search of the same cycle would have given
 a pick, mostly in the first cycles after a reset. The sparse set still
 gets one descriptor a cycle, because each swap is followed by a pick from
-the starvation register, in which P2 stays in its group. Both groups are one cycle old when P2 uses them,
-so P2 judges every candidate on the live bitmap word of its group, and a
-group that has emptied gives no candidate. A bit is allowed when it is
-eligible and the bank rule does not mask it.
+the starvation register, in which P2 stays in its group. Both groups are
+one cycle old when P2 uses them, so P2 judges every candidate on the live
+bitmap word of its group, and a group that has emptied gives no candidate.
 
-P2 looks at two bits. The first candidate is the first eligible bit after
-P2's last index, allowed or masked: in the current group, else the first
-eligible bit of the first group ahead. The second candidate is the next
-eligible bit after the first: in the same group, else the first eligible
-bit of the first group ahead if the first candidate lies in the current
-group, or of the second group ahead if it lies in the first group ahead.
-P2 picks in this order:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 88
-
-   * - priority
-     - pick
-   * - 1
-     - the starved connection, when its bank is open to it
-   * - 2
-     - the first candidate, when it is allowed
-   * - 3
-     - the second candidate, when the first is masked, the starvation
-       register is empty and the second is allowed. The first candidate is
-       passed over and goes into the starvation register.
-   * - 4
-     - none. When the first candidate is masked and the register is empty
-       but the second is missing or masked, the first goes into the
-       register and P2 stays on it. When the first candidate is masked and
-       the register is full, P2 stays in front of it.
-
-P2 moves into the group of its pick, or of the candidate that it stored.
-Priority 3 across groups is the swap of the plan: the first group ahead
-holds exactly one eligible bit, which is masked, and P2 picks from the
-second group ahead instead. P2 thus never jumps an eligible bit without
-remembering it, because it passes over at most one bit a cycle and only
-into an empty register. A0 and B0 pass over without remembering, and this
-starves connections in common eligible sets (section Revision C0, Fairness).
-Each condition of the plan's swap follows from the rule:
+P2 picks by the priorities of section Bank rule, with one more place for
+the second candidate: when the first candidate is the first eligible bit of
+the first group ahead and that group holds no other, the second candidate
+is the first eligible bit of the second group ahead. Priority 3 across
+those groups is the swap of the plan: the first group ahead holds exactly
+one eligible bit, which is masked, and P2 picks from the second group ahead
+instead. Each condition of the swap follows from the rule:
 
 * A first group with two or more eligible bits is never skipped, because
   the second candidate is then that group's next bit. With 0, 5 and 10
@@ -1905,7 +1918,8 @@ Each condition of the plan's swap follows from the rule:
 * A swap picks only the second group's first eligible bit. A masked bit
   before an allowed one in that group would otherwise be jumped.
 
-Nothing else of the bank rule, the command bar, forwarding or credits
+The bar that follows a late starved pick covers the second group ahead as
+well. Nothing else of the bank rule, the command bar, forwarding or credits
 changes. P2 decides on the live bitmap words, so a count of eligible bits
 is never a cycle old.
 
@@ -1915,28 +1929,10 @@ the passed-over connection is picked from the starvation register in the
 next cycle, so the set gets one descriptor a cycle. The order then departs
 from strict round-robin by one place at each swap. A sparse set whose
 period-three pattern repeats a bank in adjacent groups (banks 1, 2, 1) meets
-the same mask in both groups ahead and stays near three descriptors in four
-cycles. Four or more connections in one bank keep their limit, since their
-single port is the bound, and a connection that streams alone keeps its
-loss of five slots to each command for another index of its bank.
-
-Fairness
---------
-
-A probe of the released picker found eligible sets in which a connection is
-never picked. The starvation register takes only the first masked bit of a
-jump, and only when it is empty, and any other bit that P2 jumps is
-forgotten. With a fixed set the lap repeats, and the same bit is forgotten
-in every lap. The smallest case has four connections: with 0, 1, 4 and 8
-eligible, 0, 4 and 8 in bank 0 and 1 in bank 1, the lap is three cycles,
-4 and 8 are masked together behind the write-back of 0, 4 is remembered,
-and 8 is never picked. About half of random fixed sets of 30 connections
-spread over 32 groups starve one or more connections in A0 and B0, and the
-planned swap alone does not change that. C0 therefore passes over at most
-one bit a cycle (priorities 3 and 4 above), and no connection starves.
-Four connections in one bank then get five descriptors in eight cycles
-instead of two in three, because the stored connection waits for the
-write-backs of the three picks of its bank before it.
+the same mask in both groups ahead and keeps the 0.762 of A0 and B0. Four
+or more connections in one bank keep their limit, since their single port
+is the bound, and a connection that streams alone keeps its loss of five
+slots to each command for another index of its bank.
 
 Bounds
 ------
@@ -1952,17 +1948,17 @@ At most four picks of other connections can therefore come between a
 pass-over and the pick of the connection passed over.
 
 A connection that stays eligible is therefore never jumped without being
-remembered, and is picked within about one lap of the others. The engine
+remembered, and is picked within about one lap of the others. The C0 engine
 bench holds every run to at most E + 5 descriptors of other connections
 between two descriptors of a connection that stays eligible, where E is
 the largest number of eligible connections in that time, with four more
 for each command of its bank in flight. The highest count in the C0 runs
 is E + 4. The bound rests on those runs and on the model's sets (section
-Model checking), and is not proved for every set. A0 and B0 exceed it in
-the ``one_bank``, ``all_connections``, ``reset`` and ``random`` runs, which
-is the fault of section Fairness. In the runs with fixed sets the bench
-also checks that a connection overtaken out of round-robin order comes back
-within four descriptors, four more for each command of its bank.
+Model checking), and is not proved for every set. In the runs with fixed
+sets the bench also checks that a connection overtaken out of round-robin
+order comes back within four descriptors, four more for each command of
+its bank. The engine bench's ``fixed_set`` run holds every revision to the
+bound of section Bank rule at the ports.
 
 Rates
 -----
@@ -1970,7 +1966,9 @@ Rates
 The C0 bench's ``rates`` run measures every row on fixed sets with grants
 that never run dry, after 200 cycles to settle, over 12,000 cycles for the
 sparse set, 6,400 for the streaming connection and 4,000 for the rest. The
-same run on the released RTL gives the A0 and B0 figures.
+same run on the A0 RTL gives the A0 and B0 figures. The engine bench's
+``sparse_states`` run measures both sparse sets from seven picker states
+each, and gives the same figures as this table in every state.
 
 .. list-table::
    :header-rows: 1
@@ -2001,7 +1999,7 @@ same run on the released RTL gives the A0 and B0 figures.
      - 1.000
      - 1.000
    * - 0, 4, 8 and 12 (four in one bank)
-     - 0.600
+     - 0.625
      - 0.625
      - 0.600
    * - one per group, banks repeating 1, 2, 1
@@ -2014,10 +2012,8 @@ same run on the released RTL gives the A0 and B0 figures.
      - 0.922
      - 0.922
 
-The released bench's ``one_bank`` run, whose window includes the end of its
-sets, gives 0.666 for four connections in one bank in A0 and B0, and 0.625
-in C0. The limits of section Bank rule stand in C0 except the sparse set
-with three distinct banks, and every connection is served.
+The limits of section Bank rule stand in C0 except the sparse set with
+three distinct banks.
 
 Timing and layout
 -----------------
@@ -2369,8 +2365,8 @@ bench check.
      - connections 0, 4, 8 and 12, then with 1 and 6 added, then five more
        sets of four and one of three (105, 109, 113) in one bank, none
        starved
-     - pass, 0.666, 0.896, 0.667 and 1.000 descriptors a cycle, worst gap
-       5 (limit 8) and 13 (limit 16)
+     - pass, 0.625, 0.706, 0.625 and 1.000 descriptors a cycle, worst gap
+       5 (limit 8) and 6 (limit 16)
    * -
      - ``groups``
      - one-segment grants, one connection per 32-bit group, eight rounds,
@@ -2407,6 +2403,24 @@ bench check.
      - ``random +seed=1``
      - mixed traffic, random credit return and enable
      - pass
+   * -
+     - ``fixed_set``
+     - fixed sets 0, 1, 4, 8, then 0, 4, 8, 12, then the sets of findings C1
+       and C2, then 0, 1, 4, 8 again, 2,000 descriptors each, against the
+       bound of section Bank rule at the ports
+     - pass, every connection served, at most 2 overtakes
+   * -
+     - ``pick_order`` (behind ``fixed_set``)
+     - the first 12 descriptors of 13 small sets after a reset, in the
+       order that section Bank rule gives: the second candidate allowed or
+       masked in the same group, the first bit of the next group, a group
+       wrapping onto itself, the register full, and the late bar
+     - pass
+   * -
+     - ``sparse_states``
+     - both sparse sets, banks 1, 2, 1 and 1, 2, 3, seven and six times from
+       different picker states, over 3,000 cycles each
+     - pass, 0.762 in every window
    * - builder
      - ``latency``
      - acceptance to first beat of a 64-byte frame
@@ -2470,16 +2484,18 @@ bench check.
        stalls
      - pass
    * -
-     - ``core_reset +seed=3``
+     - ``core_reset +seed=3 +then=core_reset_request``
      - core reset alone in mid-traffic, after a MAC stall of 400 cycles that
        fills the builder, a command and a ring access in the first cycle
-       after it, staged template words kept
-     - pass
+       after it, staged template words kept; then a SNAPSHOT and a column
+       send each met by a core reset at 25 offsets after the data word
+     - pass, no request reported dropped that the core carried out
    * -
-     - ``ring_reset +seed=4``
+     - ``ring_reset +seed=4 +then=ring_reset_edge``
      - ring reset alone in mid-traffic, and a ring access in the first
-       cycle after it
-     - pass
+       cycle after it; then reads, writes and a column send with the header
+       and the data word at each edge around the reset taking effect
+     - pass, words at the first two edges served and none from the third
    * -
      - ``ring +seed=5``
      - hop count and done, back-to-back sends and snapshots, refusals,
@@ -2620,8 +2636,9 @@ C0 engine bench
 ---------------
 
 The C0 engine bench is the released engine bench with the C0 patch
-(``eco/c0``), which ``make c0-sources`` applies to a copy. It keeps the ten
-runs above and adds two, and it holds every run to the bounds of section
+(``eco/c0``), which ``make c0-sources`` applies to a copy. It keeps the
+runs above and adds two, ``sparse_states`` behind ``rates`` and
+``fixed_set`` behind ``swaps`` in two of its runs, and it holds every run to the bounds of section
 Revision C0 at the ports: the overtake count of every connection that stays
 eligible, and in the fixed sets the return of every connection overtaken
 out of round-robin order. Its model of eligibility takes each command four
@@ -2645,13 +2662,15 @@ cycles after its credit and each descriptor as it leaves.
      - ``swaps``
      - the sets of findings C1, C2 and C4, a set of 25 that meets a full
        register at a swap, a FEED into a group ahead at 32 phases and four
-       banks, commands for each bank at 32 phases of the sparse set, and
-       core resets of two to four cycles at six phases of it
+       banks, commands for each bank at 32 phases of the sparse set, core
+       resets of two to four cycles at six phases of it, the picker's order
+       after a reset on eight small sets and the three late-bar sets of
+       ``pick_order``, and then ``fixed_set``
      - pass, every credit within six cycles, 1.000 after every reset
 
-On the released RTL the C0 bench's overtake assertion fails the
-``one_bank``, ``all_connections``, ``reset`` and ``random`` runs, which is
-the fault of finding C7.
+The second test of a run follows a reset of its own, and the sign-off
+command's limit of twelve runs a bench is why two runs of the C0 bench and
+of the top bench hold two tests each.
 
 C0 top draw
 -----------
