@@ -106,17 +106,23 @@ $(TOP)_C0_ORFS = $($(TOP)_ORFS) $($(TOP)_C0_SETTINGS)
 .PHONY: eco-$(TOP)_c0
 eco-$(TOP)_c0: build/$(TOP)_c0/eco.done
 
+# The ECO also repairs setup, since the C0 engine's views move the top's
+# paths through the engines: in the first ECO with the mended picker a scan
+# output in func missed its budget by 1.7 ps on the flow's extraction, where
+# the C0 engine's chain ends later than B0's.
+C0_TOP_SETUP_MARGIN = 10
+
 build/$(TOP)_c0/eco.key: FORCE | build/$(TOP)_b0/eco.done views-c0
 	$(call content_key,$($(TOP)_B0_RESULTS)/6_final.odb $($(TOP)_B0_RESULTS)/6_final.spef $($(TOP)_SDC) \
 	  eco/$(TOP)/constraints_after_tree.tcl $(ECO_SCRIPTS) flow/$(TOP)/constraints_after_tree.tcl \
-	  flow/$(TOP)/report_stage.tcl $(C0_VIEW_FILES) $(C0_PARTITION_GDS),$(ECO_SETTINGS))
+	  flow/$(TOP)/report_stage.tcl $(C0_VIEW_FILES) $(C0_PARTITION_GDS),$(ECO_SETTINGS) $(C0_TOP_SETUP_MARGIN))
 
 build/$(TOP)_c0/eco.done: build/$(TOP)_c0/eco.key
 	@echo "C0 ECO of $(TOP)"
 	mkdir -p $($(TOP)_C0_RESULTS)
 	$($(TOP)_C0_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_START_DB=$(abspath $($(TOP)_B0_RESULTS)/6_final.odb) ECO_START_SPEF=$(abspath $($(TOP)_B0_RESULTS)/6_final.spef) \
-	  ECO_AFTER_TREE=$(CURDIR)/eco/$(TOP)/constraints_after_tree.tcl $(ECO_SETTINGS)
+	  ECO_AFTER_TREE=$(CURDIR)/eco/$(TOP)/constraints_after_tree.tcl $(ECO_SETTINGS) ECO_SETUP_MARGIN=$(C0_TOP_SETUP_MARGIN)
 	cp $($(TOP)_C0_RESULTS)/6_1_fill.sdc $($(TOP)_C0_RESULTS)/6_final.sdc
 	$($(TOP)_C0_ORFS) do-6_report do-gds
 	$($(TOP)_REPORT) $($(TOP)_C0_SETTINGS) TOP_SCRIPTS_DIR=$(CURDIR)/eco/$(TOP) RUN_LOG_NAME_STEM=6_report_route \
