@@ -2476,8 +2476,11 @@ bench check.
    * -
      - ``one_engine``
      - 16 connections on engine 0 (west) over all four banks, then 16 on
-       engine 3 (east), one in each group with the banks in rotation
-     - pass, one beat a cycle (544.10 Gb/s) in both
+       engine 3 (east), one in each group with the banks in rotation; then
+       in each engine alone fixed sets held at the MAC port to the bounds
+       of sections Bank rule and Revision C0 (the fixed-set phase below)
+     - pass, one beat a cycle (544.10 Gb/s) in both; sparse sets 0.761 to
+       0.762, four in one bank 0.625 to 0.626
    * -
      - ``mixed +seed=1``, ``mixed +seed=2``
      - 48 connections, mixed frame sizes and templates, ``mac_ready``
@@ -2623,9 +2626,13 @@ input within the interface's rules brings to a port.
        builder's first reset cycle sends one more credit
      - argument at the top. The builder and the descriptor arbiter take
        their resets from the same synchronized core reset, registered once,
-       and the builder registers it once more. The synchronizer holds the
-       core reset low for at least three cycles, so the stray credit always
-       reaches the arbiter while its own reset holds. At the builder's pins
+       and the builder registers it once more. With ``rst_n`` held low for
+       at least four ``clk`` cycles (integration notes, section Resets), the
+       synchronizer holds the core reset low for at least three, so the
+       stray credit always reaches the arbiter while its own reset holds.
+       A pulse shorter than a clock period gives two cycles of synchronized
+       reset, and the arbiter then keeps nine credits, which the interface
+       rules out. At the builder's pins
        the pulse breaks the rule that outputs take their reset values one
        cycle after ``rst_n`` falls. The builder bench's ``reset`` run checks
        that rule and fails on a copy of the RTL without this reset. The
@@ -2676,19 +2683,25 @@ C0 top draw
 -----------
 
 The first whole run of the C0 top drew its mutants over the C0 RTL and met
-both bars, with seven survivors. The released top bench builds no fixed
-sparse set in any engine, so five of them, all in the C0 picker, went
-unseen. The C0 top bench is therefore the released one with a C0 patch
-(``eco/c0``), which adds a phase to the end of ``one_engine`` and changes
-no released check. Each engine in turn serves two fixed sets alone, the
-sparse set of section Rates (one member in each of 32 groups, banks 1, 2
-and 3 repeating) and 16 groups of two members, with the generator held
-until every member is granted. While every member still owes segments,
-each frame of that engine is held at the MAC port to the overtake bound
-of section Bounds, to the return of a passed-over member within four
-frames, and to at most one member passed over at a time. The sparse set
-must reach 0.99 frames a cycle. Every frame is still compared with the
-reference model.
+both bars, with seven survivors. The top bench then built no fixed sparse
+set in any engine, so five of them, all in the C0 picker, went unseen. The
+top bench therefore has a fixed-set phase at the end of ``one_engine``,
+first in the C0 patch (``eco/c0``) and now in the bench of every revision.
+Each engine in turn serves fixed sets alone, with the generator held until
+every member is granted: the sparse set of section Rates (one member in
+each of 32 groups, banks 1, 2 and 3 repeating), one member per group with
+the banks rotating through all four, 16 groups of two members, 0, 4, 8 and
+12 in one bank, and two sets of three members in each of 16 groups. While
+every member still owes segments, each frame of that engine is held at the
+MAC port to the bound of section Bank rule, to the overtake bound of
+section Bounds, to the return of a passed-over member within four frames,
+and to at most one member passed over at a time. The sparse set must reach
+0.75 frames a cycle in A0 and B0 and 0.99 in C0, the rotating set 0.99
+and the one-bank set 0.60. Every frame is still compared with the
+reference model. In release 1.4 the phase catches the six picker mutants
+of the A0 top's draw that survived without it, and the mutation check of
+the top catches 28 of 30 and 20 of 20; the two left are the same line and
+mutation as top 8 and top 18.
 
 .. list-table::
    :header-rows: 1
