@@ -161,13 +161,13 @@ set_max_delay -ignore_clock_latency 941 -from [get_clocks clk] -to [get_clocks r
 # Drop hold into ring_clk, since the clocks share no phase.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# Scan enable crossings in shift
-# scan_en carries a delay on each clock, and each delay is meant only for its
-# own clock's registers, where the shift budget times it. Through the crossing
-# bounds the other delay would be held to one core cycle from the wrong clock.
+# Scan enable in shift
+# scan_en carries a delay on each clock, and the crossing bounds above would
+# hold the other clock's delay to one core cycle. It settles once for a whole
+# load, so its paths are bound to one shift cycle from the pin instead, which
+# its 4 ns of input delay counts into. Hold keeps the input delays of each
+# clock on that clock's registers.
 if {$mode eq "shift"} {
-  # Drop the core delay of scan_en into ring_clk, which its ring delay times.
-  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-  # Drop the ring delay of scan_en into clk, which its core delay times.
-  set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+  # Bound scan_en to one shift cycle, as it changes only between loads.
+  set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en]
 }
