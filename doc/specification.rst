@@ -1218,7 +1218,11 @@ the partitions' scan ports, ``scan_en`` included, get 4.5 ns, the top's
 4 ns plus 500 ps of buffered wire from the south edge. In ``func`` the
 chains keep the 600 ps link budget. ``test_mode`` is held at its value in
 each mode, and ``scan_en`` at 0 in ``func``. In ``shift`` ``scan_en`` is
-timed like the chains, for setup and hold, at every level.
+timed like the chains, for setup and hold, at every level. At the top it
+carries its input delay on both clocks, and its paths are bound to one
+shift cycle from the pin, input delay included, since it changes only
+between loads and the one-cycle bounds of the ring crossings would
+otherwise apply to it.
 
 Interface budgets
 -----------------
