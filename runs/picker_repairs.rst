@@ -139,6 +139,31 @@ partitions. ``test_mode`` stays held in each mode, and ``scan_en`` at 0 in
 ``func``. The hand-off ``shift`` constraints follow, since they are
 written from the same mode.
 
+At the top, a first form dropped the paths of each clock's delay into the
+other clock's registers with false paths. The sign-off command's
+exceptions check found that they matched no path, and its check of
+constraints found the crossings from ``scan_en`` without a bound. The
+paths of ``scan_en`` in ``shift`` are now bound to one shift cycle from the
+pin, input delay included, and hold keeps each clock's input delay on that
+clock's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - level, ``shift``
+     - endpoints from ``scan_en``
+     - setup at SS
+     - hold at FF
+   * - A0 engine
+     - 2,705
+     - +4,429 ps
+     - +18.7 ps
+   * - A0 top, first form
+     - 7,761
+     - +3,687 ps
+     - +50.8 ps
+
 What was not run
 ----------------
 
