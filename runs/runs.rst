@@ -510,6 +510,60 @@ after detailed routing, and area is the die.
      - not read
      - not read
      - 437.9 x 219.0
+   * - mysid_engine
+     - picker with the fair pass-over and the late bar, on the released outline (record Picker and ring repairs); placed utilization 53.8%
+     - routed, GDS (sign-off)
+     - +64.3
+     - 0
+     - +9.2
+     - not read
+     - 0
+     - 123.066 x 92
+   * - mysid_engine_c0
+     - C0 picker with the late bar on the B0 floorplan, before the routed setup repair
+     - routed, GDS (flow)
+     - -28.6
+     - -42.4
+     - +10.1
+     - not read
+     - not read
+     - 123.066 x 92
+   * - mysid_engine_c0
+     - the same after the routed setup repair, nine cells resized; placed utilization 65.3%
+     - routed, GDS (sign-off)
+     - +18.3
+     - 0
+     - +10.8
+     - not read
+     - 0
+     - 123.066 x 92
+   * - mysid_tg
+     - top with the mended ring node, on the engines above
+     - routed, GDS (sign-off)
+     - +42.1
+     - 0
+     - +16.3
+     - not read
+     - not read
+     - 437.9 x 219.0
+   * - mysid_tg_c0
+     - ECO on the routed B0 top with the mended C0 engine's views, without setup repair
+     - routed, GDS (flow)
+     - -1.7
+     - -1.7
+     - +11.0
+     - not read
+     - not read
+     - 437.9 x 219.0
+   * - mysid_tg_c0
+     - the same ECO with setup repair, 40 instances changed
+     - routed, GDS (flow)
+     - +22.5
+     - 0
+     - +10.9
+     - not read
+     - not read
+     - 437.9 x 219.0
 
 Sign-off runs
 -------------
