@@ -160,16 +160,17 @@ its whole sign-off run is recorded in ``runs/signoff/mysid_tg.txt``.
        check of its whole sign-off run
    * - S7
      - Eligible connections one per 32-bit group whose banks repeat 1, 2, 3
-       get 0.727 descriptors a cycle, because each pick meets the write-back
-       of the pick three ahead in its bank and P2 has no other candidate.
+       get 0.762 descriptors a cycle in A0 and B0, from every state of the
+       picker, because each pick meets the write-back of the pick three
+       ahead in its bank and P2 has no other candidate.
      - medium
-     - None built. The specification states the limit, the controller
+     - In A0 and B0 the specification states the limit, the controller
        spreads connection ids over all four banks, and four engines
-       together still fill the link. A fix in which P1 hands P2 a second
-       group (about 800 cells) stays open.
-     - the engine's RTL bring-up measurement in A0 and B0, and the C0
-       bench's ``rates`` run (``sparse_descriptors_per_cycle``) for the fix
-       built in revision C0
+       together still fill the link. Revision C0 builds the fix in which
+       P1 hands P2 a second group.
+     - engine ``sparse_states`` in A0 and B0, and the C0 bench's
+       ``rates`` run (``sparse_descriptors_per_cycle``) for the fix built
+       in revision C0
 
 Revision C0
 ===========

@@ -609,7 +609,7 @@ distinct banks with a second group ahead (section Revision C0).
      - engine ``one_bank``
      - 0.706
    * - one per 32-bit group, banks repeating 1, 2, 1 or 1, 2, 3, from
-       seven picker states each
+       seven and six picker states
      - engine ``sparse_states``
      - 0.762
    * - connections 105, 109 and 113 (one bank)
