@@ -164,6 +164,99 @@ clock's registers.
      - +3,687 ps
      - +50.8 ps
 
+C0 engine clock net
+-------------------
+
+The C0 engine was laid out again from the mended picker's netlist on the
+same floorplan and settings. In the release run of 1.4 its own check of
+every clock net failed: ``clknet_leaf_1_clk`` reaches 62.3 ps at SS
+against the 60 ps limit, and the next net 59.3 ps. The C0 layout of
+release 1.3.1 kept every net within 54.8 ps. The check's report and the
+routed database of the release run show the cause:
+
+* The net's driver, ``clkbuf_leaf_1_clk``, a BUFx16f of regular
+  threshold, stands at (41, 55) um and drives 12 loads over 141 um of
+  wire: four clock gates, two SRAM taps and two branch buffers at x 25
+  to 33 um, and three branch buffers and the third SRAM tap at x 89 to
+  92 um, 48 to 51 um to its right.
+* The branch buffer ``clkbuf_3_2__f_clk``, which the C0 settings size to a
+  BUFx16f because the earlier tree gave it leaves 40 to 46 um away, now
+  drives five leaves over 28 um of wire at 20.1 ps.
+
+The driver is already the largest buffer of its kind, so the remedy is a
+driver at its loads' centre or a second buffer for the far loads. Neither
+was tried: the C0 engine needs a new layout on a wider outline for its die
+area rows anyway. The miss is a row of ``signoff/pending``.
+
+Partition mismatch at the top
+-----------------------------
+
+The own check of clock insertion at the top failed in the release run of
+1.4 in every revision. The means below are those of each partition's
+flops from the top's ``clk`` pin, in ps, at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - top, corner
+     - builder
+     - engine 0
+     - engine 1
+     - engine 2
+     - engine 3
+     - mismatch, at most 16
+   * - A0, SS
+     - 491.1
+     - 495.9
+     - 497.9
+     - 504.4
+     - 504.8
+     - 13.6
+   * - A0, FF
+     - 293.5
+     - 280.7
+     - 281.8
+     - 275.3
+     - 275.4
+     - 18.2
+   * - C0, SS
+     - 491.1
+     - 524.3
+     - 526.3
+     - 532.4
+     - 532.8
+     - 41.7
+   * - C0, FF
+     - 293.5
+     - 297.3
+     - 298.5
+     - 291.8
+     - 291.8
+     - 6.7
+
+The B0 top keeps the A0 top's tree and reads 13.5 and 18.3 ps. The mended
+picker's A0 engine came out with a tree whose mean arrival is 258.3 ps at
+SS and 134.5 ps at FF, 18.0 and 10.9 ps earlier than release 1.3.1's
+276.3 and 145.4 ps, so the top's engine branches carry more of the top's
+own delay, whose slow-to-fast ratio lies under the engines' own. The
+flow's trim of the partition branches on the global routes reported 16.7
+ps at SS and 16.3 ps at FF after it, so the miss was already in the
+flow's estimates. Engines 2 and 3 come 5 to 7 ps earlier than engines 0
+and 1 at FF and 7 to 9 ps later at SS, so their branches' ratio differs
+from the others'.
+
+The C0 engine's tree is still aimed at release 1.3.1's B0 insertion and
+reaches 284.9 and 150.4 ps, while the C0 top is an ECO of the B0 top,
+whose engine branches were trimmed for the new A0 engine. The C0 engines
+therefore come 33 to 42 ps after the builder at SS.
+
+Neither is mended in release 1.4: a new trim of the top's engine
+branches at both corners, or root buffers in the engine that bring its
+tree back to release 1.3.1's insertion, each needs a new top layout or a
+new engine layout and every whole run after it. The misses are rows of
+``signoff/pending``.
+
 What was not run
 ----------------
 
