@@ -12,24 +12,35 @@ three levels: the top `mysid_tg`, four copies of the hardened engine
 
 ![Routed top level](runs/mysid_tg_route.png)
 
-Release 1.3 delivers three revisions: A0; B0, an ECO of the routed A0
+Release 1.4 delivers three revisions: A0; B0, an ECO of the routed A0
 databases that raises the hold uncertainty to 10 ps and cuts the data-net
-transition limit to 90 ps; and C0, derived from B0, which changes the
-engine's picker. A second group ahead takes an engine's sparse eligible set
-from 0.762 to 1.000 descriptors a cycle, and a fair pass-over serves every
-eligible connection, which A0 and B0 do not in some fixed sets (design
-review C7). Release 1.3 is tagged `v1.3`, and release 1.3.1, whose figures
-come from the release run on commit `40fe4ac`, is tagged `v1.3.1`.
+transition limit to 90 ps; and C0, derived from B0, whose engine picker
+takes a second group ahead, which brings a sparse eligible set with three
+distinct banks from 0.762 to 1.000 descriptors a cycle. In every revision
+the picker serves every eligible connection within the bound of the
+interface and holds sparse sets at 0.762 from every state, a ring node
+takes no access once its ring reset has taken effect, a request pending at
+a core reset always completes, and `scan_en` is timed in the `shift` mode
+of sign-off (run record Picker and ring repairs). Release 1.4, whose
+figures come from the release run on commit `1e930f3`, is tagged `v1.4`.
 
-In the release run of 1.3.1 (commit `40fe4ac`) every level of A0, B0 and C0
-gives SIGNOFF PASS in a whole run of the sign-off command, with no step
-repeated, and every own check of A0 and B0 passes, so A0 and B0 stay
-**signed off** with the figures of release 1.2. C0 is **not signed off**:
-its engine and its top give SIGNOFF PASS, and every own check of C0
-passes but one. The C0 engine's cells fill 63.7% of its rows against the
-54% target within 3 points, which its frozen outline cannot meet (a row
-of `signoff/pending`). The summary of the run reads "NOT SIGNED OFF: 0
-failed, 1 open".
+In the release run of 1.4 (commit `1e930f3`) every level of A0 and B0
+gives SIGNOFF PASS in its whole run, and every own check of the engine and
+the builder passes, but **A0 and B0 are not signed off**: the top's own
+check of clock insertion finds the partitions' mean insertions 18.2 ps
+apart at FF in A0 and 18.3 ps in B0, against the 16 ps share. The
+mended picker's engine layout has a tree 18.0 ps earlier at SS and 10.9 ps
+at FF than release 1.3.1's, and the top's trim of its partition branches
+left the miss (run record Picker and ring repairs, section Partition
+mismatch at the top). **C0 is not signed off**: its engine and top give
+SIGNOFF OPEN on their die area, its engine misses the utilization target
+and one clock net (62.3 ps against 60 ps), and its top misses the
+partition mismatch at SS (41.7 ps). Every miss is a row of
+`signoff/pending`. The summary of the run reads "NOT SIGNED OFF: 5
+failed, 3 open"; the five failures are the own checks that the rows added
+after the run (commit `65f0571`) now list, and with those rows the same
+step results read "NOT SIGNED OFF: 0 failed, 8 open". None of these
+misses is mended in release 1.4.
 
 ## Releases
 
@@ -38,6 +49,7 @@ commit that its figures come from.
 
 | release | figures from | tag | changes since the release before |
 |---|---|---|---|
+| 1.4 | `1e930f3`, release run of 2026-12-23 06:08 UTC | `v1.4` | The picker of every revision passes over at most one eligible connection a cycle and bars a late starved connection's bank for one more cycle, so that no connection is left unserved and sparse sets hold 0.762 from every state; the ring node takes no data word once its ring reset has taken effect and no longer reports a served request as dropped at a core reset; `scan_en` is timed in sign-off's `shift` mode at every level. New engine and top bench runs for each fault (`fixed_set`, `sparse_states`, `pick_order`, `ring_reset_edge`, `core_reset_request`), chained behind existing runs where a bench has twelve. The routed C0 engine and the C0 top's ECO repair setup. The specification's limits now admit a wider outline and give C0 limits of its own (run record Picker and ring repairs). |
 | 1.3.1 | `40fe4ac`, release run of 2026-12-22 09:12 UTC | `v1.3.1` | The C0 top's recorded ECO share renewed from the release layout (20 instances, 0.087%), on which its record check had failed in the release run of 1.3. The C0 engine's record rows were already those of its final layout. No design, bench or flow change. |
 | 1.3 | `aabb23c`, release run of 2026-12-22 02:05 UTC, with the C0 engine's record rows of `a7f83b5` | `v1.3` | Revision C0: the engine's picker takes a second group ahead and passes over connections fairly (specification, section Revision C0), as a patch of the RTL and of the engine and top benches in `eco/c0`, with a new layout of the engine on B0's floorplan and an ECO of the routed B0 top. C0's engine tree gives one long branch a larger buffer, which keeps every clock net within 60 ps (run record Engine C0 layout). The insertion shares are derived again from the measured trees. The C0 top bench holds fixed sets in each engine to the picker's bounds and catches the picker mutants that survived the top's draw. The sign-off summary shows an own check that fails under a row of `signoff/pending` as open, and the timing summary covers C0. Clock cells are counted by threshold. A0 and B0 are unchanged. |
 | 1.2 | `dadc769`, release run of 2026-12-21 17:01 UTC | `v1.2` | The builder's flops kept to their 28 ps share and its SRAMs to their 20 ps lead, which release 1.1 missed: each level's clock tree is now trimmed on the global routes and again on its routed extraction, the builder's SRAM clock buffers are sized to their aim and its tree has a fast root buffer beside its clock pin, and the builder's tree holds its wires and leaf clusters as the top's does (run record Builder clock branches). The top's register tree is trimmed the same way, and its partition branches are trimmed to bring the partitions level at both corners (run record Top clock trim). The flow's stage reports take their wire estimates from the extraction rules, list every clock branch, and say whether the shares are met. The top's routed repair moved into `tools/`. |
@@ -48,116 +60,104 @@ Releases 1.0 to 1.2 stay buildable at their commits.
 
 ## Release run
 
-`make signoff` ran on a clean checkout of commit `40fe4ac` with an empty
-build folder, started 2026-12-22 09:12 UTC, and ended at 13:18 UTC after
-4 h 06 min, on a newly started 15-core, 48 GB machine, with no other work
-on it and no step repeated. The whole runs took 1,020 s (engine), 2,045 s
-(builder) and 5,716 s (top) in A0, 1,110 s, 1,710 s and 4,638 s in B0,
-and 1,407 s (engine) and 3,631 s (top, at `-j 12`) in C0. The largest
-step peaks were 17.9 GB (builder B0), 17.6 GB (top C0), 15.6 GB (builder
-A0) and 15.2 GB (top B0). Every layout came out as in the release run of
-1.3, and every figure of the sign-off runs is the same; the runs were
-shorter because nothing else shared the machine.
+`make signoff` ran on a clean checkout of commit `1e930f3` with an empty
+build folder, started 2026-12-23 06:08 UTC, and ended at 10:23 UTC after
+4 h 15 min, on a newly started 15-core, 48 GB machine, with CI's run
+(12 min) beside it at its start and no step repeated. The whole runs took
+1,264 s (engine), 2,084 s (builder) and 5,270 s (top) in A0, 1,215 s,
+1,660 s and 4,221 s in B0, and 1,321 s (engine) and 3,465 s (top, at
+`-j 12`) in C0. The largest step peaks were 18.0 GB (builder B0 and top
+C0), 15.6 GB (top B0) and 15.3 GB (top A0). The commits after `1e930f3`
+change documents, run records and `signoff/pending` alone.
 
-The release run of 1.3 (commit `aabb23c`, 2026-12-22 02:05 to 06:55 UTC)
-had failed the C0 top's record check alone: its ECO changed 20 instances
-(0.087%) where the run recorded in `runs/signoff.csv` changed 15
-(0.065%), because the C0 engine's views changed with its branch buffer.
-Commit `40fe4ac` renewed that row from a run of the frozen, bench and
-goals checks with `--record` on the release layouts; in this run the
-record check of the C0 top passes with every other check.
+The summary reads "NOT SIGNED OFF: 5 failed, 3 open". Failed: the own
+check of clock insertion of the top at FF in A0 and B0 and of the C0 top
+at SS, and the own check of every clock net of the C0 engine and of the
+C0 top. Open: the C0 engine's and top's whole runs (die area) and the C0
+engine's utilization.
 
-`make signoff` ran again on a clean checkout of commit `9c92cb0`, which
-adds only the utilization study and its records to `40fe4ac`, from
-2026-12-22 15:35 to 17:29 UTC (1 h 53 min) on a newly started machine of
-the same size, faster than the last, with no other work on it and no step
-repeated. Every step ended as in the release run of 1.3.1, the summary
-again reads "NOT SIGNED OFF: 0 failed, 1 open", and every result line of
-the eight whole runs is the same, save times, peak memory and the number
-of the builder's compare points that the sign-off command's `rtl` check
-rests on random cycles (291 in A0 against 449; see Weaknesses). The
-timing summary and the pictures came out byte for byte as committed.
-
-`runs/signoff/` holds the output of each whole run of the release run of
-1.3.1 and the summary of every step, `runs/signoff.csv` the recorded
-figures, and `runs/timing_summary.rst` the timing per level, revision,
-mode and corner. The pictures in `runs/` were drawn from the layouts of
-the release run of 1.3.1 and are unchanged from release 1.3.
+`runs/signoff/` holds the output of each whole run of the release run and
+the summary of every step, `runs/signoff.csv` the recorded figures, and
+`runs/timing_summary.rst` the timing per level, revision, mode and corner.
+The pictures in `runs/` were drawn from the layouts of the release run.
 
 ## Targets and results
 
-Every figure comes from the release run of 1.3.1 (commit `40fe4ac`). The A0
-and B0 layouts came out as in release 1.2 and every figure of theirs is the
-same. Figures that
-rest on the SRAMs' typical-only model (every path through an SRAM and every
-power figure) are estimates.
+Every figure comes from the release run of 1.4 (commit `1e930f3`), unless
+a row names another run. Figures that rest on the SRAMs' typical-only
+model (every path through an SRAM and every power figure) are estimates.
+A target that is not met is in bold and has a row of `signoff/pending`.
 
 A0:
 
 | target | limit | engine | builder | top | run |
 |---|---|---|---|---|---|
 | whole sign-off run | SIGNOFF PASS | PASS | PASS | PASS | `runs/signoff/` |
-| setup slack at SS | at least 0 | +43.3 ps | +32.3 ps | +56.9 ps | whole runs |
-| hold slack at FF, 5 ps uncertainty | at least 0 | +10.6 ps | +13.8 ps | +14.1 ps | whole runs |
-| flat timing across the levels | at least 0 | | | +34.1 ps setup at SS, +10.6 ps hold at FF | `make check-flat-timing` |
-| data transition | 120 ps (90 ps on SRAM inputs and partition ports) | 92.5 ps | 93.7 ps | 76.8 ps | whole runs, `make check-b0-counts` |
-| clock transition at the registers | 60 ps | 30.9 ps | 28.1 ps | 30.2 ps | whole runs |
-| clock transition on every clock net | 60 ps | 55.9 ps | 53.5 ps | 51.9 ps on its own nets, 55.9 ps flat through the partitions | `make check-clock-nets` |
-| insertion, top `clk` pin to every flop and SRAM | at most 595 ps | | | 538.4 ps SS, 320.6 ps FF | `make check-clock-insertion` |
-| skew across all levels | at most 100 ps | | | 58.3 ps SS, 51.0 ps FF | `make check-clock-insertion` |
-| skew shares: own flops of a partition, partition mismatch, top's own flops | 28, 16, 26 ps | 16.5 ps SS, 18.6 ps FF | 21.8 ps SS, 15.8 ps FF | 10.1, 17.1 ps SS; 15.6, 16.2 ps FF | `make check-clock-insertion` |
-| SRAM clock lead over its flops | at most 20 ps | 8.3 to 11.0 ps SS, -0.7 to 1.6 ps FF | 5.0 to 11.1 ps SS, 2.6 to 9.3 ps FF | | `make check-clock-insertion` |
-| hold buffers | under 8% of cell area | 3.5% | 2.5% | 3.1% | `make check-cell-mix` |
+| setup slack at SS | at least 0 | +64.3 ps | +32.3 ps | +42.1 ps | whole runs |
+| hold slack at FF, 5 ps uncertainty | at least 0 | +9.2 ps | +13.8 ps | +16.3 ps | whole runs |
+| `scan_en` in `shift`, setup at SS and hold at FF | at least 0 | +4,429 ps, +18.7 ps on 2,705 endpoints | +3,937.5 ps, +85.6 ps on 11,043 endpoints | +3,533 ps, +50.8 ps on 7,761 endpoints | whole runs' timing views, on layouts identical to the release run's (run record Picker and ring repairs) |
+| flat timing across the levels | at least 0 | | | +51.2 ps setup at SS, +11.5 ps hold at FF | `make check-flat-timing` |
+| data transition | 120 ps (90 ps on SRAM inputs and partition ports) | 91.4 ps | 93.7 ps | 73.1 ps | whole runs, `make check-b0-counts` |
+| clock transition at the registers | 60 ps | 30.2 ps | 28.1 ps | 30.2 ps | whole runs |
+| clock transition on every clock net | 60 ps | 52.9 ps | 53.5 ps | 54.2 ps, flat through the partitions | `make check-clock-nets` |
+| insertion, top `clk` pin to every flop and SRAM | at most 595 ps | | | 552.8 ps SS, 322.8 ps FF | `make check-clock-insertion` |
+| skew across all levels | at most 100 ps | | | 46.4 ps SS, 41.7 ps FF | `make check-clock-insertion` |
+| skew shares: own flops of a partition, partition mismatch, top's own flops | 28, 16, 26 ps | 18.4 ps SS, 10.2 ps FF | 21.8 ps SS, 15.8 ps FF | mismatch 13.6 ps SS, **18.2 ps FF, not met**; own flops 18.3 ps SS, 16.6 ps FF | `make check-clock-insertion` |
+| SRAM clock lead over its flops | at most 20 ps | 7.6 to 9.4 ps SS, -3.3 to 0.2 ps FF | 5.0 to 11.1 ps SS, 2.6 to 9.3 ps FF | | `make check-clock-insertion` |
+| hold buffers | under 8% of cell area | 1.6% | 2.5% | 3.2% | `make check-cell-mix` |
 | SLVT cells | at most 25% | 0% | 0% | 0% | `make check-cell-mix` |
-| utilization after placement | 54% engine, 46% builder, within 3 points | 51.9% | 45.9% | | `make check-utilization` |
-| static IR drop | 1% partitions, 2% top | 0.72% | 0.49% | 1.78% | whole runs |
+| utilization after placement | 54% engine, 46% builder, within 3 points | 53.8% | 45.9% | | `make check-utilization` |
+| static IR drop | 1% partitions, 2% top | 0.73% | 0.49% | 1.77% | whole runs |
 | DRC and LVS | clean | clean | clean | clean | whole runs |
-| power at the workload (estimate) | | 28.1 mW | 52.5 mW | 170.1 mW | whole runs |
+| power at the workload (estimate) | | 28.0 mW | 52.5 mW | 169.5 mW | whole runs |
 | MAC throughput, 64-byte frames | at least 544 Gb/s | | | 544.1 Gb/s | top bench `+test=workload` |
 | descriptor accepted to first beat | at most 16 cycles | | 11 cycles | | builder bench `+test=latency` |
-| synthesized cells (ceiling) | 25,240 / 44,000 / 20,000 | 12,620 | 38,834 | 14,220 | whole runs |
-| die | outline goal within 1% | 123.066 x 92 um | 160.758 x 204.12 um | 437.94 x 218.97 um | whole runs |
+| mutants caught, whole draw and control | 85%, 70% | 100%, 100% | 93.3%, 95% | 93.3%, 100% | whole runs |
+| synthesized cells (ceiling) | 25,240 / 44,000 / 20,000 | 13,135 | 38,834 | 14,283 | whole runs |
+| die | engine 11,210 to 12,150 um2, top 94,930 to 102,990 um2, builder as planned | 123.066 x 92 um (11,322 um2) | 160.758 x 204.12 um | 437.94 x 218.97 um (95,896 um2) | whole runs |
 
 B0, with hold uncertainty 10 ps and 90 ps on data nets:
 
 | target | limit | engine | builder | top | run |
 |---|---|---|---|---|---|
 | whole sign-off run, with the frozen check | SIGNOFF PASS | PASS | PASS | PASS | `runs/signoff/` |
-| instances changed by the ECO | at most 3% | 2 (1 added, 1 resized), 0.01% | 34 (13 added, 20 resized, 1 moved), 0.06% | none, 0% | whole runs, frozen and goals |
-| setup slack at SS | at least 0 | +43.3 ps | +30.8 ps | +56.9 ps | whole runs |
-| hold slack at FF, 10 ps uncertainty | at least 0 | +5.8 ps | +8.8 ps | +9.1 ps | whole runs |
-| data transition | 90 ps | 74.8 ps | 83.0 ps | 76.8 ps | `make check-b0-counts REVISION=b0` |
-| clock transition on every clock net | 60 ps | 55.9 ps | 53.5 ps | 51.9 ps on its own nets, 55.9 ps flat through the partitions | `make check-clock-nets REVISION=b0` |
-| flat timing across the levels, 10 ps hold uncertainty | at least 0 | | | +34.1 ps setup at SS, +5.8 ps hold at FF | `make check-flat-timing REVISION=b0` |
-| hold buffers | under 10% of cell area | 3.5% | 2.5% | 3.1% | `make check-cell-mix REVISION=b0` |
-| insertion and skew | 595 ps, 100 ps | | | 538.4 ps and 58.3 ps at SS, 320.6 ps and 51.0 ps at FF | `make check-clock-insertion REVISION=b0` |
-| skew shares | 28, 16, 26 ps | met | met; SRAM leads 5.1 to 11.1 ps SS | 10.0, 17.1 ps SS; 15.7, 16.2 ps FF | `make check-clock-insertion REVISION=b0` |
+| instances changed by the ECO | at most 3% | 4, 0.02% | 34, 0.06% | none, 0% | whole runs, frozen and goals |
+| setup slack at SS | at least 0 | +62.6 ps | +30.8 ps | +42.1 ps | whole runs |
+| hold slack at FF, 10 ps uncertainty | at least 0 | +4.2 ps | +8.8 ps | +11.3 ps | whole runs |
+| data transition | 90 ps | 78.7 ps | 83.0 ps | 73.1 ps | `make check-b0-counts REVISION=b0` |
+| clock transition on every clock net | 60 ps | 52.9 ps | 53.5 ps | 54.2 ps, flat through the partitions | `make check-clock-nets REVISION=b0` |
+| flat timing across the levels, 10 ps hold uncertainty | at least 0 | | | +50.7 ps setup at SS, +6.5 ps hold at FF | `make check-flat-timing REVISION=b0` |
+| hold buffers | under 10% of cell area | 1.6% | 2.5% | 3.2% | `make check-cell-mix REVISION=b0` |
+| insertion and skew | 595 ps, 100 ps | | | 552.8 ps and 46.4 ps at SS, 322.8 ps and 41.7 ps at FF | `make check-clock-insertion REVISION=b0` |
+| skew shares | 28, 16, 26 ps | met | met; SRAM leads 5.1 to 11.1 ps SS | mismatch 13.5 ps SS, **18.3 ps FF, not met**; own flops 18.3 ps SS, 16.6 ps FF | `make check-clock-insertion REVISION=b0` |
 | macro places and power grid against A0 | unchanged | unchanged | unchanged | unchanged | `make check-frozen-b0` |
 
 C0, with B0's limits. The builder is B0's.
 
 | target | limit | engine | top | run |
 |---|---|---|---|---|
-| whole sign-off run, with the frozen check against B0 | SIGNOFF PASS | PASS | PASS | `runs/signoff/` |
+| whole sign-off run, with the frozen check against B0 | SIGNOFF PASS | **OPEN**: die area (row of `signoff/pending`), every other check passes | **OPEN**: die area and the C0 engine's verdict (rows of `signoff/pending`), every other check passes | `runs/signoff/` |
 | sparse set, banks 1, 2, 3 | at least 0.99 a cycle | 1.000 (A0 and B0: 0.762) | | C0 engine bench `+test=rates` |
-| other rows of the rate table | each at least its 1.2 figure | all met; four in one bank 0.625 (1.2: 0.600) | | C0 engine bench `+test=rates` |
-| no connection starved, bounds of the specification | overtaken by at most E + 5, passed-over within 4 | met in every run (worst E + 4, 4) | sparse sets and pairs in each engine: met | C0 engine bench, every run; C0 top bench `+test=one_engine` |
-| picker paths at synthesis | 700 ps | +20.0 ps | | run record C0 picker |
-| mean insertion against the B0 engine, SS and FF | within 2 ps | -0.1, +1.1 ps in the flow's report; -2.3, +0.2 ps in the own check; +2.2, +2.2 ps from the pin in the views | | run record Engine C0 layout |
-| setup slack at SS | at least 0 | +16.2 ps | +15.9 ps | whole runs |
-| hold slack at FF, 10 ps uncertainty | at least 0 | +8.8 ps | +9.1 ps | whole runs |
-| flat timing across the levels | at least 0 | +16.2 ps setup at SS, +8.8 ps hold at FF | +16.2 ps setup at SS, +8.8 ps hold at FF | `make check-flat-timing REVISION=c0` |
-| partition mismatch, top's own flops | 16, 26 ps | | 9.5 ps SS, 14.7 ps FF (B0: 10.0, 15.7); own flops 17.0 ps SS, 16.2 ps FF | `make check-clock-insertion REVISION=c0` |
-| insertion and skew across the levels | 595 ps, 100 ps | 304.0 ps and 22.8 ps at SS, 167.4 ps and 19.8 ps at FF | 535.9 ps and 57.1 ps at SS, 320.6 ps and 51.0 ps at FF | `make check-clock-insertion REVISION=c0` |
-| flop spread, SRAM lead | 28 ps, 20 ps | 22.8 ps SS, 19.8 ps FF; SRAM leads 5.6 to 6.9 ps SS, -3.2 to 0.0 ps FF | | `make check-clock-insertion REVISION=c0` |
-| clock transition on every clock net | 60 ps | 54.8 ps | 51.9 ps on its own nets, 54.8 ps flat through each engine | `make check-clock-nets REVISION=c0` |
-| data transition | 90 ps | 73.4 ps | 85.3 ps | `make check-b0-counts REVISION=c0` |
-| hold buffers, SLVT cells | under 10%, at most 25% | 3.0%, 0% | 3.1%, 0% | `make check-cell-mix REVISION=c0` |
-| utilization after placement | 54% within 3 points | **63.7%, not met** (row of `signoff/pending`) | | `make check-utilization REVISION=c0` |
-| instances changed by the top's ECO | at most 3% | | 20 (10 added, 10 resized), 0.09% | whole run, goals |
+| other rows of the rate table | each at least its 1.2 figure | all met; four in one bank 0.625 (1.2: 0.600), banks 1, 2, 1 0.762, streaming 0.922 | | C0 engine bench `+test=rates`, goals of the whole run |
+| sparse sets from every picker state | 0.762 for banks 1, 2, 1 | 0.762 in every state, 1.000 for banks 1, 2, 3 | | C0 engine bench `+test=sparse_states` behind `rates`, bench check of the whole run |
+| no connection starved, bounds of the specification | overtaken by at most E + 5, passed-over within 4 | asserted in every run, passed | sparse sets and pairs in each engine: passed | C0 engine bench, every run; C0 top bench `+test=one_engine` |
+| mean insertion against the B0 engine, SS and FF | within 2 ps | **284.9 and 150.4 ps against 258.3 and 134.5 ps, not met**: the tree keeps its aim at release 1.3.1's B0 engine | | `make check-clock-insertion REVISION=c0` and `REVISION=b0` |
+| setup slack at SS | at least 0 | +18.3 ps | +22.2 ps | whole runs |
+| hold slack at FF, 10 ps uncertainty | at least 0 | +10.8 ps | +11.3 ps | whole runs |
+| `scan_en` in `shift`, setup at SS and hold at FF | at least 0 | +4,204 ps, +63.8 ps on 2,774 endpoints | +3,531 ps, +45.8 ps | timing of identical layouts in the development build (run record Picker and ring repairs) |
+| flat timing across the levels | at least 0 | +18.3 ps setup at SS, +10.8 ps hold at FF | +18.3 ps setup at SS, +8.8 ps hold at FF | `make check-flat-timing REVISION=c0` |
+| partition mismatch, top's own flops | 16, 26 ps | | mismatch **41.7 ps SS, not met** (row of `signoff/pending`), 6.7 ps FF; own flops 18.3 ps SS, 17.2 ps FF | `make check-clock-insertion REVISION=c0` |
+| insertion and skew across the levels | 595 ps, 100 ps | 317.3 ps and 23.0 ps at SS, 173.6 ps and 19.2 ps at FF | 581.5 ps and 74.2 ps at SS, 331.2 ps and 49.3 ps at FF | `make check-clock-insertion REVISION=c0` |
+| flop spread, SRAM lead | 28 ps, 20 ps | 23.0 ps SS, 19.2 ps FF; SRAM leads 4.7 to 8.9 ps SS, -4.8 to 1.8 ps FF | | `make check-clock-insertion REVISION=c0` |
+| clock transition on every clock net | 60 ps | **62.3 ps at `clknet_leaf_1_clk`, not met** (row of `signoff/pending`); every other net within 59.3 ps | **62.3 ps in each engine, not met** (row of `signoff/pending`); the top's own nets 54.2 ps | `make check-clock-nets REVISION=c0` |
+| data transition | 90 ps | 71.9 ps | 82.9 ps | `make check-b0-counts REVISION=c0` |
+| hold buffers, SLVT cells | under 10%, at most 25% | 3.1%, 0% | 3.2%, 0% | `make check-cell-mix REVISION=c0` |
+| utilization after placement | 54% within 3 points | **65.3%, not met** (row of `signoff/pending`) | | `make check-utilization REVISION=c0` |
+| die | engine 11,900 to 12,150 um2, top 100,000 to 102,990 um2 | **11,322 um2, not met** (row of `signoff/pending`) | **95,896 um2, not met** (row of `signoff/pending`) | whole runs, goals |
+| instances changed by the top's ECO | at most 3% | | 0.17% (its repair added 13 cells and resized 26) | whole run, goals |
 | outline, pins, macro places and power grid against B0 | unchanged | unchanged | unchanged | whole runs (frozen), `make check-frozen-c0` |
 | scan shift through every chain, four-state reset | pass | pass | pass | `make scan-mysid_engine REVISION=c0` and the others |
-| synthesized cells, power at the workload (estimate) | 25,240 / 20,000 ceiling | 14,917, 28.4 mW | 14,220 (the top's own), 171.2 mW | whole runs |
+| synthesized cells, power at the workload (estimate) | 25,240 / 20,000 ceiling | 15,154, 28.4 mW | 14,283 (the top's own), 171.2 mW | whole runs |
 
 `CONNECTIONS` stays at 1,024: the engine synthesizes to about 12,600 cells
 at 1,024 connections and 8,400 at 512, so no setting in the accepted range
@@ -167,8 +167,9 @@ ceiling, which applies to synthesized cells.
 
 ## Status
 
-The RTL is frozen at commit `93afde2`. B0 changes no RTL: its netlists are
-proved equal to the unchanged RTL by the whole runs.
+The RTL last changed at commit `21c0329` (the picker) and, before it,
+`a548a6e` (the ring node). B0 changes no RTL: its netlists are proved equal
+to the RTL by the whole runs.
 
 Closed:
 
@@ -198,7 +199,9 @@ Closed:
   `make fault-timing-summary`).
 - Hand-off views of every level and revision (`make handoff`) and the
   timing summary (`make timing-summary`).
-- CI (`.ci/run`, which runs `make ci`) took 6 min 23 s on a clean clone at
+- CI (`.ci/run`, which runs `make ci`) passed in 12 min 00 s (`make ci`
+  715 s) on a clean clone of commit `1e930f3` with an empty HOME, beside
+  the start of its release run. Earlier, it took 6 min 23 s on a clean clone at
   commit `78e934c` before C0, and with the C0 engine's checks 15 min 30 s at
   commit `211dacc`, whose checks the release content shares, while the
   release run loaded the machine; on an idle machine it took 7 min 07 s
@@ -206,6 +209,40 @@ Closed:
   proof and its broken copy added, it took 4 min 56 s (`make ci` 293 s)
   on a clean clone of commit `b5c2fab` with an empty HOME, on the newly
   started machine of the run of `9c92cb0`.
+
+Closed in release 1.4:
+
+- Every revision serves every eligible connection. The picker passes over
+  at most one eligible connection a cycle, and only into an empty
+  starvation register (specification, section Bank rule), which C0 already
+  did and A0 now does; B0 follows as an ECO of the routed A0 engine. On the
+  picker of release 1.3.1, 8 got one descriptor in 2,000 with 0, 1, 4 and 8
+  eligible; now each gets 500, overtaken by at most one descriptor of
+  others (engine bench `+test=fixed_set`).
+- Sparse sets with banks repeating every third pick get 0.762 descriptors
+  a cycle from every state of the picker, where banks 1, 2, 1 fell to 0.627
+  from some states in every revision and banks 1, 2, 3 to 0.727 in A0 and
+  B0. A starved connection that had to wait behind the write-back of
+  another connection of its bank keeps its bank barred for one more cycle
+  after its pick, in every group but its own (engine bench
+  `+test=sparse_states`, seven and six states).
+- A ring node takes no data word once its ring reset has taken effect: a
+  read whose data word arrived at the third `ring_clk` edge after
+  `ring_rst_n` fell was carried out (top bench `+test=ring_reset_edge`,
+  behind `ring_reset`).
+- A template or snapshot request pending at a core reset always completes
+  without overrun: the node holds it through the reset and the core
+  serves it again, where a request that the core had served just before
+  the reset was reported dropped (top bench `+test=core_reset_request`,
+  behind `core_reset`).
+- `scan_en` is timed in sign-off's `shift` mode at every level against the
+  scan budget, setup and hold, where case analysis had held it constant in
+  both modes, and the hand-off `shift` constraints time it too.
+- The engine bench's `+test=pick_order` holds the first 12 descriptors of
+  13 small sets to the order of the bank rule, and with it the mutation
+  check catches every mutant of the engine's draws in A0 and C0.
+- Each new test fails on the RTL of release 1.3.1 or on a copy with a
+  surviving mutant planted (run record Picker and ring repairs).
 
 Closed in release 1.2:
 
@@ -247,33 +284,24 @@ Closed in release 1.1:
   run checks the bound on a passed-over connection's wait and catches
   engine mutant 22.
 
-Open in A0 and B0 (both fixed in C0, which is not yet signed off):
-
-- An engine with a sparse eligible set whose banks repeat with period three
-  gets about 0.76 descriptors a cycle. The specification states the limit.
-- Found in this work by a probe with fixed random eligible sets: the
-  picker can leave a connection unserved for as long as its eligible set
-  stays the same, for example 8 with 0, 1, 4 and 8 eligible (design review
-  C7). Ten of 40 random fixed sets starved a connection on the engine. The
-  C0 bench's overtake assertion fails the released RTL's `one_bank`,
-  `all_connections`, `reset` and `random` runs on it. The released benches
-  of A0 and B0 do not check this, and the integration notes tell the
-  controller how to avoid it.
-
 Weaknesses:
 
-- Met with little room: the partitions' mean insertions lie 15.6 ps apart
-  at FF against their 16 ps share. The builder's insertion shrinks less from SS to FF than the
-  engines' (a ratio of 1.70 against 1.90), so no branch of the top brings
-  it level at both corners; the best lies near 10 ps each way (run record
-  Top clock trim). The router's extraction gave 13.5 ps where sign-off's
-  gave 15.6 ps.
+- Not met, rows of `signoff/pending`: the top's partitions' mean
+  insertions lie 18.2 ps apart at FF in A0 and 18.3 ps in B0 against
+  their 16 ps share (13.6 and 13.5 ps at SS), in the release run of 1.4.
+  The builder's insertion shrinks less from SS to FF than the engines'
+  (a ratio of 1.70 against 1.92), and the mended engine's tree is 18.0 ps
+  earlier at SS than release 1.3.1's, so the top's engine branches carry
+  more of the top's own delay; engines 2 and 3 also lie 5 to 9 ps from
+  engines 0 and 1 in opposite directions at the two corners. A new trim of
+  the top's engine branches, or root buffers in the engine, is not done
+  (run record Picker and ring repairs).
 - The insertion shares were derived again from the measured trees: 250 to
   320 ps inside a partition and at most 275 ps in the top, with the same
   595 ps total (specification, section Clock tree). The builder's
   313.1 ps at SS lies within its share since the root buffer that makes
   its timing view agree with flat timing; the total across the levels is
-  538.4 ps.
+  552.8 ps in A0 and B0 and 581.5 ps in C0.
 - Every clock tree mixes thresholds, because the trims swap cells between
   their regular and low-threshold twins. Clock cells by threshold
   (`make check-clock-nets` in the release runs of 1.3 and 1.3.1): engine 171 regular
@@ -303,8 +331,10 @@ Weaknesses:
 C0 is derived from B0 and keeps B0's limits. Its RTL and bench change is a
 set of patches in `eco/c0/` (the engine RTL, the engine bench and the top
 bench) that `make c0-sources` applies to a copy in `build/c0_sources`, so
-`rtl/` and `tb/` stay as released and A0 and B0 build from them unchanged.
-The builder is B0's, unchanged.
+A0 and B0 build from `rtl/` and `tb/` as they are. The builder is B0's,
+unchanged. The specification gives C0 limits of its own, with an engine of
+11,900 to 12,150 um2 and a top of at least 100,000 um2, which a wider C0
+engine at the 54% target would need.
 
 Closed in release 1.3:
 
@@ -344,27 +374,32 @@ Closed in release 1.3:
 
 Open:
 
-- Not met, a row of `signoff/pending`: the C0 engine's cells fill 63.7% of
+- Not met, a row of `signoff/pending`: the C0 engine's cells fill 65.3% of
   its rows after placement, against the 54% target within 3 points (`make
-  check-utilization REVISION=c0`). The plan keeps the B0 outline, sized for
-  A0's 51.9%, and the picker adds 2,098 synthesized cells where the plan
-  estimated 800. Three forms missed: the combinational picker of the
+  check-utilization REVISION=c0`; 63.7% before the repairs of release
+  1.4). The plan keeps the B0 outline, sized for A0's 51.9%, and C0
+  synthesizes to 15,154 cells against A0's 13,135, where the plan estimated
+  about 800 more. Three forms missed: the combinational picker of the
   plan's rule placed 65.1%, the combinational picker with the fair
   pass-over missed 700 ps at synthesis, and the registered one built here
-  places 63.7%. The registered form of the plan's rule would save 476
-  synthesized cells but starves connections (run record C0 picker).
-  A fourth attempt tried the layout tool's own settings that trade area
+  placed 63.7%. The registered form of the plan's rule would save 476
+  synthesized cells but starves connections (run record C0 picker). A
+  fourth attempt tried the layout tool's own settings that trade area
   against period; none came within 5 points of the target (`make
-  utilization-study` at commit `51864a8`, on layouts that came out as in
-  the release run: 62.6% at best). The same study places A0's netlist on
-  the same floorplan with B0's constraints from the first placement, as C0
-  has them, and reads 55.5% against A0's 51.9%: the 90 ps transition
-  limit costs 3.6 points before any picker change, which the B0 engine,
-  an ECO of the routed A0 engine, never paid. The remaining 8.2 points
-  are the picker and the repair of its paths. By proportion, the plan's
-  800 cells alone would bring A0's 55.5% to about 59%, outside the
-  target as well (an estimate, not a run; run record Engine C0 layout,
-  section Utilization).
+  utilization-study` at commit `51864a8`: 62.6% at best). The same study
+  placed A0's netlist of release 1.3.1 on the same floorplan with B0's
+  constraints from the first placement, as C0 has them, and read 55.5%
+  against A0's 51.9%: the 90 ps transition limit costs 3.6 points before
+  any picker change, which the B0 engine, an ECO of the routed A0 engine,
+  never pays (run record Engine C0 layout, section Utilization).
+- Not met, two rows of `signoff/pending`: C0's own limits ask for an
+  engine of 11,900 to 12,150 um2 and a top of 100,000 to 102,990 um2, and
+  C0 keeps the B0 engine's 11,322 um2 and the B0 top's 95,896 um2, since its
+  engine is laid out on the B0 floorplan under an ECO of the routed B0 top.
+  A C0 engine of 132 x 92 um would hold its placed cells at about 54% (an
+  estimate from the placed cell area), but it needs a C0 top of its own
+  with a new floorplan and layout around it, which is not done. The C0
+  engine and top therefore give SIGNOFF OPEN.
 
 Closed in release 1.3.1:
 
@@ -374,22 +409,26 @@ Closed in release 1.3.1:
 
 Weaknesses:
 
-- The C0 picker adds 2,098 synthesized cells to the engine, against about
-  800 in the plan.
-- The C0 engine's setup slack is +16.2 ps, against +42.1 ps before its
-  branch buffer was resized. Its worst path ends at a picker flop under
-  that branch, whose clock the larger buffer brings earlier; the share of
-  a different repair in the loss was not measured.
-- The C0 engine's mean insertion lies within 2 ps of B0's in the flow's
-  report (-0.1 ps at SS, +1.1 ps at FF), but 2.3 ps early at SS in the own
-  check on the sign-off command's extraction, and 2.2 ps late at both
-  corners measured from its pin without a driver, as the top's views give
-  it.
+- C0 synthesizes to 15,154 cells, 2,019 more than A0's 13,135, where the
+  plan estimated about 800.
+- The routed C0 engine missed setup on two endpoints by up to 28.6 ps on
+  the flow's extraction, and a scripted setup repair on its routed
+  database resized nine cells (0.04%). Its whole run then reads +18.3 ps
+  setup at SS and +10.8 ps hold at FF in the release run of 1.4.
+  The C0 top's ECO repairs setup too, since a scan output in func of the
+  first ECO missed by 1.7 ps where the C0 engine's chain ends 40 ps later
+  at its pin than B0's.
+- The C0 engine's root buffers still aim its tree at release 1.3.1's B0
+  engine, 276.3 ps at SS, where the mended B0 engine now reads 258.3 ps.
 - The second group ahead is unknown after a swap until P2 stays in its
   group for a cycle, so a chain of switches after a reset can lose a slot
   (model counterexample, specification section Revision C0).
-- The bound of E + 5 descriptors of others rests on the benches' runs and
-  the model's sets, not on a proof for every set.
+- The bound of E + 5 descriptors of others, and the bound at the ports of
+  section Bank rule, rest on the benches' runs and the model's sets, not on
+  a proof for every set.
+- The Murphi models keep the picker of release 1.3.1 in `engine.m` and C0's
+  picker without the late bar in `engine_c0.m`. They were not changed or
+  run for the repairs of release 1.4.
 - The C0 top bench's order and rate checks work with one engine active at a
   time, and accept a frame far behind the pointer as a return in the first
   five frames of a set. The C0 engine bench prints its rate figures without
