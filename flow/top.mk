@@ -70,9 +70,9 @@ TOP_FLOOR_SCRIPTS = $(addprefix flow/$(TOP)/,outline.tcl floorplan.tcl pins.tcl 
   flow/scripts/dont_use.tcl flow/scripts/pins.tcl flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl
 TOP_GLOBAL_PLACE_SCRIPTS = flow/$(TOP)/scan_stitch.tcl
 TOP_PLACE_SCRIPTS = flow/scripts/repair_place.tcl flow/scripts/repair_legal.tcl
-TOP_CTS_SCRIPTS = $(addprefix flow/$(TOP)/,route.mk cts_prepare.tcl cts_balance.tcl constraints_after_tree.tcl grt_prepare.tcl grt_repair.tcl) \
+TOP_CTS_SCRIPTS = $(addprefix flow/$(TOP)/,route.mk cts_prepare.tcl cts_balance.tcl constraints_after_tree.tcl grt_prepare.tcl grt_repair.tcl view_insertion.tcl) \
   flow/scripts/clock_trim.tcl tools/estimate_rules.tcl
-TOP_FINAL_SCRIPTS = flow/$(TOP)/report_stage.tcl
+TOP_FINAL_SCRIPTS = flow/$(TOP)/report_stage.tcl flow/$(TOP)/view_insertion.tcl
 
 .PHONY: synth-$(TOP) floorplan-$(TOP) globalplace-$(TOP) place-$(TOP) report-$(TOP) clean-$(TOP)
 .PHONY: cts-$(TOP) grt-$(TOP) route-$(TOP) final-$(TOP)

@@ -41,13 +41,12 @@ proc clock_buffer { name master input x y { output "" } } {
 }
 
 # Read the partitions' own insertion at each corner
+source [file dirname [info script]]/view_insertion.tcl
 set insertion [dict create]
 foreach entry $::partition_clock_pins {
   set partition [[[lindex $entry 0] getMaster] getName]
   foreach corner $corners {
-    set file [open $::env(VIEW_DIR)/${partition}_$corner.clock]
-    dict set insertion $partition $corner [dict get [read $file] flop_mean]
-    close $file
+    dict set insertion $partition $corner [view_insertion $partition $corner]
   }
 }
 

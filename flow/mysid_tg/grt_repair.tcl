@@ -189,13 +189,12 @@ proc partition_arrival { pin scene } {
   }
   utl::error FLW 970 "no clock arrival at [get_full_name $pin]"
 }
+source [file dirname [info script]]/view_insertion.tcl
 set partition_insertion [dict create]
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } { continue }
   foreach scene { slow fast } {
-    set file [open $::env(VIEW_DIR)/[[$inst getMaster] getName]_$scene.clock]
-    dict set partition_insertion [$inst getName] $scene [dict get [read $file] flop_mean]
-    close $file
+    dict set partition_insertion [$inst getName] $scene [view_insertion [[$inst getMaster] getName] $scene]
   }
 }
 proc partition_mismatch { insertion } {

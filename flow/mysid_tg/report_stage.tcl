@@ -30,6 +30,7 @@ switch $::env(REPORT_PARASITICS) {
 
 # Read the constraints on these wires
 source $::env(TOP_SCRIPTS_DIR)/constraints_after_tree.tcl
+source [file dirname [info script]]/view_insertion.tcl
 
 # Report setup at the slow corner and hold at the fast one
 puts "setup, slow corner"
@@ -162,6 +163,11 @@ foreach scene { slow fast } {
     set file [open $::env(VIEW_DIR)/[[$inst getMaster] getName]_$scene.clock]
     set insertion [read $file]
     close $file
+    foreach key [dict keys $insertion] {
+      if { [string match flop_* $key] || [string match sram_* $key] } {
+        dict set insertion $key [view_insertion [[$inst getMaster] getName] $scene $key]
+      }
+    }
     set arrival [clock_arrival [get_pins [$inst getName]/clk] $scene clk]
     set inner_low [expr { $arrival + [dict get $insertion flop_min] }]
     set inner_mean [expr { $arrival + [dict get $insertion flop_mean] }]

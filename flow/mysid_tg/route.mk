@@ -11,8 +11,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).sdc
 
 # Partition trunk and root chain
-# Each branch chooses its repeaters, up to three delay buffers and its last
-# buffer from these lists. The partitions aim 20 ps after the top's
+# Each branch chooses its repeaters, up to five delay buffers and its last
+# buffer from these lists. The delay buffers are of the low threshold
+# alone: a regular-threshold delay buffer adds 1.94 times as much at SS as
+# at FF and a low-threshold one 1.72 times (sign-off extraction of the
+# release run of 1.4), and the engines' insertion already shrinks more from
+# SS to FF than the builder's, so a branch of regular delay buffers leaves
+# its engine the earliest partition at FF. Engines 2 and 3, nearer the
+# middle, took three of them where they need four of the low threshold. The partitions aim 20 ps after the top's
 # registers on placement estimates, because the global routes lengthen the
 # top's tree by about 15 ps and the scan inputs of the north engines, which
 # cross a south engine from their ports, need a few more. The branches are
@@ -24,13 +30,16 @@ export TOP_TRUNK_SPACING = 60
 export TOP_PARTITION_BUFFER_SIZES = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L \
   BUFx2_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R
 export TOP_BRANCH_BUFFERS = BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R
-export TOP_BRANCH_DELAY_BUFFERS = BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L
+export TOP_BRANCH_DELAY_BUFFERS = BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
 export TOP_ROOT_BUFFER = BUFx4_ASAP7_75t_R
 export TOP_ROOT_BUFFERS_MAX = 12
 export TOP_ROOT_BUFFER_GAIN = 3
-export TOP_BRANCH_DELAY_MAX = 3
+export TOP_BRANCH_DELAY_MAX = 5
 export TOP_PARTITION_AIM = 20
 export TOP_PARTITION_REACH = 12
+# The builder's view is read 4.6 ps later at SS and 2.5 ps later at FF
+# than it states (view_insertion.tcl gives the reason).
+export TOP_INSERTION_OFFSET = mysid_builder 4.6 2.5
 
 # Repair at both corners
 # Hold is repaired to 11 ps beyond the 5 ps uncertainty, as in the
