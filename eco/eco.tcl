@@ -45,6 +45,12 @@ puts "removed [llength $fillers] filler cells"
 # Open the incremental route
 global_route -start_incremental
 
+# Clock changes that a level asks for, before the repairs see the tree
+set ::eco_touched {}
+if { [info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne "" } {
+  source $::env(ECO_CLOCK_TCL)
+}
+
 # Repair transitions and loads against the B0 limits
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
@@ -80,6 +86,9 @@ foreach inst [$block getInsts] {
     lappend changed $inst
     incr resized
   }
+}
+foreach inst $::eco_touched {
+  if { [lsearch -exact $changed $inst] < 0 } { lappend changed $inst }
 }
 set removed 0
 dict for { name record } $start {

@@ -150,7 +150,7 @@ build/$(1)/route.done: build/$(1)/route.key
 
 # Final database, DEF, netlist, GDS and extracted timing
 build/$(1)/final.key: build/$(1)/route.done FORCE
-	$$(call content_key,build/$(1)/route.key $$(FINAL_SCRIPTS) $$(if $$($(1)_SETUP_REPAIR),$$(ECO_SCRIPTS)),$$($(1)_SETUP_REPAIR))
+	$$(call content_key,build/$(1)/route.key $$(FINAL_SCRIPTS) $$(if $$($(1)_SETUP_REPAIR),$$(ECO_SCRIPTS) $$($(1)_SETUP_REPAIR_SCRIPTS)),$$($(1)_SETUP_REPAIR) $$($(1)_SETUP_REPAIR_SETTINGS))
 
 build/$(1)/final.done: build/$(1)/final.key
 	@echo "final database and GDS of $(1)"
@@ -170,7 +170,9 @@ $(foreach partition,$(PARTITIONS),$(eval $(call partition_rules,$(partition))))
 # Where a partition sets NAME_SETUP_REPAIR to a margin in ps, the ECO script
 # repairs setup and hold on the final database and its extraction, and the
 # final stage's report and GDS run again on the result. The routed database
-# before the repair is kept as 6_routed.odb.
+# before the repair is kept as 6_routed.odb. NAME_SETUP_REPAIR_SETTINGS
+# passes further settings to the ECO script, and NAME_SETUP_REPAIR_SCRIPTS
+# names the scripts they bring in.
 #   $(1) partition
 define routed_setup_repair
 	@echo "routed setup repair of $(1)"
@@ -178,7 +180,8 @@ define routed_setup_repair
 	cp $($(1)_RESULTS)/6_final.spef $($(1)_RESULTS)/6_routed.spef
 	$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_repair \
 	  ECO_START_DB=$(abspath $($(1)_RESULTS)/6_routed.odb) ECO_START_SPEF=$(abspath $($(1)_RESULTS)/6_routed.spef) \
-	  ECO_AFTER_TREE=$(CURDIR)/flow/scripts/constraints_after_tree.tcl $(ECO_SETTINGS) ECO_SETUP_MARGIN=$($(1)_SETUP_REPAIR)
+	  ECO_AFTER_TREE=$(CURDIR)/flow/scripts/constraints_after_tree.tcl $(ECO_SETTINGS) ECO_SETUP_MARGIN=$($(1)_SETUP_REPAIR) \
+	  $($(1)_SETUP_REPAIR_SETTINGS)
 	cp $($(1)_RESULTS)/6_1_fill.sdc $($(1)_RESULTS)/6_final.sdc
 	$($(1)_ORFS) do-6_report do-gds
 	$($(1)_REPORT) RUN_LOG_NAME_STEM=6_report_route REPORT_DB=6_final.odb REPORT_PARASITICS=extraction

@@ -34,13 +34,13 @@ $(C0_SOURCES)/mysid_engine_c0.sdc: constraints/mysid_engine.sdc eco/constraints/
 # The floorplan scripts and settings are the engine's, so the outline, the
 # pins, the macros and the grid come out as in A0 and B0. Hold is repaired
 # to the same 16 ps as in A0, now 10 ps of uncertainty and 6 of margin, and
-# the SRAM inputs to 17 ps, 5 more than in A0. With the A0 root buffer
-# alone the C0 tree came out 11 ps earlier than B0's at SS, so a small
-# low-threshold buffer at the pin drives the A0 one, which brings its mean
-# insertion to B0's at both corners. The tree builder gives the branch
-# buffer clkbuf_3_2__f_clk two leaves 40 to 46 um away, whose edge its
-# BUFx12f brought to 60 ps, so it takes a BUFx16f (run record Engine C0
-# layout).
+# the SRAM inputs to 17 ps, 5 more than in A0. The tree is built behind
+# two root buffers, a BUFx4 beside it and a small low-threshold buffer at
+# the pin, which the clock ECO below takes out again; the tree builder's
+# trees under one root buffer came out otherwise and spread further. The
+# branch buffer clkbuf_3_2__f_clk takes a BUFx16f, since an earlier tree
+# gave it two leaves 40 to 46 um away whose edge its BUFx12f brought to 60
+# ps (run record Engine C0 layout); in this tree its net is 28 um long.
 mysid_engine_c0_DESIGN = mysid_engine
 mysid_engine_c0_SDC = $(C0_SOURCES)/mysid_engine_c0.sdc
 mysid_engine_c0_RTL = $(filter-out rtl/engine/%,$(call design_files,mysid_engine)) \
@@ -57,6 +57,31 @@ mysid_engine_c0_FLOW_SETTINGS = SYNTH_NETLIST_FILES=$(CURDIR)/build/mysid_engine
 # script repairs them on the routed database (run record Picker and ring
 # repairs).
 mysid_engine_c0_SETUP_REPAIR = 10
+
+# Clock changes on the routed C0 engine, made by the same ECO before its
+# repairs (run record Clock mismatch after the picker repair). Laid out
+# afresh with one root buffer, the tree spread to 39.6 ps at SS on the
+# global routes, so the tree is built as before and changed on the routed
+# database.
+# - The second root buffer, the BUFx2 at the pin, is taken out, and the
+#   first, a BUFx4, becomes a BUFx8. With both the tree's mean insertion
+#   read 284.9 ps at SS and 150.4 ps at FF at sign-off, 26.6 and 15.9 ps
+#   after the B0 engine's, since the B0 engine's tree came out earlier
+#   with the mended picker.
+# - clkbuf_leaf_1_clk drove twelve loads over 141 um of wire, round the
+#   SRAMs of banks 1 and 2, and its edge read 62.3 ps at SS against the 60
+#   ps limit at the four loads 48 to 51 um to its right. A BUFx10 at (86,
+#   44) um, in the channel between banks 2 and 3 and fed from the same
+#   net, now drives those four. A BUFx24 in its place read 61.8 ps once
+#   routed, and its low-threshold twin brought its loads' flops 12 ps
+#   earlier and the spread to 34.1 ps.
+# - clkbuf_1_0_0_clk, the root of the latest flops once the split took
+#   load off the first branch, takes its low-threshold twin, which brings
+#   the flops' spread from 32.7 to 24.0 ps at SS on the flow's extraction.
+mysid_engine_c0_SETUP_REPAIR_SETTINGS = ECO_CLOCK_TCL=$(CURDIR)/eco/c0/clock_eco.tcl \
+  ECO_CLOCK_REMOVE=clk_root_1_buffer ECO_CLOCK_MASTERS="clk_root_0_buffer BUFx8_ASAP7_75t_R clkbuf_1_0_0_clk BUFx5_ASAP7_75t_L" \
+  ECO_CLOCK_SPLIT="clkbuf_leaf_1_clk BUFx10_ASAP7_75t_R 86 44 clkbuf_3_1__f_clk clkbuf_3_2__f_clk clkbuf_3_3_0_clk sram_clock_2_tap"
+mysid_engine_c0_SETUP_REPAIR_SCRIPTS = eco/c0/clock_eco.tcl
 $(eval $(call partition_rules,mysid_engine_c0))
 
 build/mysid_engine_c0/synth.key: $(C0_SOURCES)/sources.done $(C0_SOURCES)/mysid_engine_c0.sdc
