@@ -64,59 +64,59 @@ mysid_engine_c0,bench_sparse_descriptors_per_cycle,1
 mysid_engine_c0,bench_streaming_descriptors_per_cycle,0.922
 mysid_engine_c0,bench_three_in_bank_descriptors_per_cycle,1
 mysid_engine_c0,bench_two_banks_descriptors_per_cycle,1
-mysid_engine_c0,cell_area_um2,3078.76
+mysid_engine_c0,cell_area_um2,3078.96
 mysid_engine_c0,core_area_um2,10968.6
 mysid_engine_c0,die_area_um2,11322.1
 mysid_engine_c0,excepted_endpoints,0
 mysid_engine_c0,exceptions,2
-mysid_engine_c0,hold_slack_ns,0.010786
+mysid_engine_c0,hold_slack_ns,0.00899
 mysid_engine_c0,period_ns,0.941
 mysid_engine_c0,power_mw,28.4369
-mysid_engine_c0,setup_slack_ns,0.018294
+mysid_engine_c0,setup_slack_ns,0.016275
 mysid_engine_c0,synth_cells,15154
 mysid_engine_c0,timed_endpoints,15186
 mysid_engine_c0,wire_length_um,188486
 mysid_tg,bench_mac_gbps,544.1
-mysid_tg,cell_area_um2,4362.39
+mysid_tg,cell_area_um2,4337.43
 mysid_tg,core_area_um2,94246.1
 mysid_tg,die_area_um2,95895.7
 mysid_tg,excepted_endpoints,25483
 mysid_tg,exceptions,11
-mysid_tg,hold_slack_ns,0.016285
+mysid_tg,hold_slack_ns,0.011343
 mysid_tg,max_delays_ns,10.941
 mysid_tg,period_ns,0.941
 mysid_tg,power_mw,169.519
-mysid_tg,setup_slack_ns,0.042108
+mysid_tg,setup_slack_ns,0.035115
 mysid_tg,synth_cells,14283
 mysid_tg,timed_endpoints,41593
-mysid_tg,wire_length_um,223566
+mysid_tg,wire_length_um,223524
 mysid_tg_b0,bench_mac_gbps,544.1
-mysid_tg_b0,cell_area_um2,4362.39
+mysid_tg_b0,cell_area_um2,4337.43
 mysid_tg_b0,core_area_um2,94246.1
 mysid_tg_b0,die_area_um2,95895.7
 mysid_tg_b0,eco_share,0
 mysid_tg_b0,excepted_endpoints,25483
 mysid_tg_b0,exceptions,11
-mysid_tg_b0,hold_slack_ns,0.011285
+mysid_tg_b0,hold_slack_ns,0.006343
 mysid_tg_b0,max_delays_ns,10.941
 mysid_tg_b0,period_ns,0.941
 mysid_tg_b0,power_mw,169.519
-mysid_tg_b0,setup_slack_ns,0.042105
+mysid_tg_b0,setup_slack_ns,0.035113
 mysid_tg_b0,synth_cells,14283
 mysid_tg_b0,timed_endpoints,41593
 mysid_tg_b0,wire_length_um,223566
 mysid_tg_c0,bench_mac_gbps,544.1
-mysid_tg_c0,cell_area_um2,4363.3
+mysid_tg_c0,cell_area_um2,4338.21
 mysid_tg_c0,core_area_um2,94246.1
 mysid_tg_c0,die_area_um2,95895.7
-mysid_tg_c0,eco_share,0.00173363
+mysid_tg_c0,eco_share,0.00130813
 mysid_tg_c0,excepted_endpoints,25483
 mysid_tg_c0,exceptions,11
-mysid_tg_c0,hold_slack_ns,0.011285
+mysid_tg_c0,hold_slack_ns,0.006342
 mysid_tg_c0,max_delays_ns,10.941
 mysid_tg_c0,period_ns,0.941
 mysid_tg_c0,power_mw,171.211
-mysid_tg_c0,setup_slack_ns,0.022189
+mysid_tg_c0,setup_slack_ns,0.030621
 mysid_tg_c0,synth_cells,14283
 mysid_tg_c0,timed_endpoints,41593
 mysid_tg_c0,wire_length_um,223577

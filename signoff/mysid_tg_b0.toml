@@ -107,5 +107,5 @@ keep = ["clock_tree", "pins", "pin_order", "outline", "logic"]
 # that the ECO chooses to change.
 [[goal]]
 figure = "eco_share"
-value = "(cells_added + cells_removed + cells_resized + cells_moved) / 23073.0"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) / 22169.0"
 max = 0.03

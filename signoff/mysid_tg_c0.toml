@@ -105,5 +105,5 @@ keep = ["clock_tree", "pins", "pin_order", "outline", "logic"]
 # B0 ECO of the top changed none, so N is the A0 run's placed_cells.
 [[goal]]
 figure = "eco_share"
-value = "(cells_added + cells_removed + cells_resized + cells_moved) / 23073.0"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) / 22169.0"
 max = 0.03
