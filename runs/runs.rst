@@ -564,6 +564,33 @@ after detailed routing, and area is the die.
      - not read
      - not read
      - 437.9 x 219.0
+   * - mysid_tg
+     - low-threshold delay chains on the engine branches, builder read 4.6 and 2.5 ps later (record Clock mismatch after the picker repair); partitions 12.9 ps apart at SS and 12.3 ps at FF
+     - routed, GDS (sign-off extraction, development build)
+     - +35.1
+     - 0
+     - +11.3
+     - not read
+     - not read
+     - 437.9 x 219.0
+   * - mysid_engine_c0
+     - clock ECO on the routed tree: BUFx2 root out, BUFx8 root, far loads on a BUFx10 between banks 2 and 3, clkbuf_1_0_0_clk low threshold; 15 instances changed
+     - routed, GDS (sign-off extraction, development build)
+     - +16.3
+     - 0
+     - +9.0
+     - not read
+     - 0
+     - 123.066 x 92
+   * - mysid_tg_c0
+     - ECO on the routed B0 top with the C0 engine's new views; partitions 9.0 ps apart at SS and 9.1 ps at FF
+     - routed, GDS (sign-off extraction, development build)
+     - +30.6
+     - 0
+     - +6.3
+     - not read
+     - not read
+     - 437.9 x 219.0
 
 Sign-off runs
 -------------
