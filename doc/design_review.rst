@@ -160,9 +160,11 @@ its whole sign-off run is recorded in ``runs/signoff/mysid_tg.txt``.
        check of its whole sign-off run
    * - S7
      - Eligible connections one per 32-bit group whose banks repeat 1, 2, 3
-       get 0.762 descriptors a cycle in A0 and B0, from every state of the
-       picker, because each pick meets the write-back of the pick three
-       ahead in its bank and P2 has no other candidate.
+       get 0.727 to 0.762 descriptors a cycle in A0 and B0, depending on
+       the state of the picker, because each pick meets the write-back of
+       the pick three ahead in its bank and P2 has no other candidate;
+       where the wrap from group 31 to group 0 loses two slots instead of
+       gaining one, the set gets 0.727.
      - medium
      - In A0 and B0 the specification states the limit, the controller
        spreads connection ids over all four banks, and four engines

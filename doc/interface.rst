@@ -240,8 +240,9 @@ does a dense set of connections spread over the banks of their engines
 (index bits 1:0), and up to three connections in one bank. Three patterns
 within one engine fall short of it:
 
-* Four or more connections that all sit in one bank get five frames in
-  eight cycles between them.
+* Four or more connections that all sit in one bank get between one frame
+  in two cycles and five in eight between them, five in eight when there
+  are four in one 32-bit group of indices.
 * A sparse set with one eligible connection in each 32-bit group of
   indices, whose banks repeat every third pick, gets about three frames in
   four cycles, whatever the engine did before.
@@ -253,8 +254,7 @@ The first two are avoided when connection ids are spread evenly over all
 four values of index bits 1:0.
 
 Every revision serves every eligible connection within the bound of
-section Where requests meet, and four or more connections in one bank get
-five frames in eight cycles between them. Revision C0 changes the engine's
+section Where requests meet. Revision C0 changes the engine's
 picker so that a sparse set whose banks repeat every third pick gets one
 frame a cycle when the three banks of the pattern differ. It stays at
 about three frames in four cycles when the pattern repeats a bank in
@@ -420,7 +420,8 @@ and SNAPSHOT write to that node is refused. A refused write stores nothing,
 does not advance the word and sets STATUS.overrun. You must therefore leave
 at least eight ``ring_clk`` cycles between the data word of a sending write
 and the data word of the next TEMPLATE_DATA or SNAPSHOT write to the same
-node. Writes to other registers and to other nodes may go on meanwhile.
+node. If a core reset starts meanwhile, wait until STATUS bit 2 reads 0.
+Writes to other registers and to other nodes may go on meanwhile.
 TEMPLATE_DATA writes with a word of 33 to 63 are ignored without setting
 overrun, also while a request is pending.
 
@@ -477,7 +478,7 @@ Where requests meet
        for its bank in that time
    * - several eligible connections in one bank
      - none is starved, up to three get one descriptor a cycle between them,
-       and four or more five in eight cycles
+       and four or more between one in two cycles and five in eight
    * - descriptors of different engines
      - served round-robin by the top at one a cycle, and the order between
        engines is free
@@ -535,7 +536,8 @@ Core reset alone
   synchronized signal, so the first sending write after a read of STATUS
   with bit 2 clear is accepted. A request already pending when the reset
   starts always completes without overrun: the core carries it out before
-  the reset or, once the reset has ended, after it. A column or info word
+  the reset or, once the reset has ended, after it. Until it completes,
+  every TEMPLATE_DATA write is refused as well. A column or info word
   may then be written twice with the same bytes, and a SNAPSHOT that
   completes after the reset takes the cleared counters.
 * CONTROL, TEMPLATE_ADDRESS and the staged template words keep their values,

@@ -564,15 +564,18 @@ four more for each command for its bank in that time. The design falls
 below one descriptor a cycle in three cases:
 
 * Four or more eligible connections that all sit in one bank share that
-  bank's single port and get five descriptors in eight cycles between them,
+  bank's single port and get between one descriptor in two cycles and five
+  in eight between them. Four in one 32-bit group get five in eight,
   because the stored connection waits for the write-backs of the three
   picks of its bank before it.
 * A sparse set, with one eligible connection in each 32-bit group, whose
   banks repeat every third pick gets 0.762 descriptors a cycle, three in
   four and a slot gained where the pattern wraps from group 31 to group 0.
   Each pick then meets the write-back of the pick three ahead of it in its
-  bank, and P2 has no other candidate in its group. The figure holds from
-  every state of the picker, for banks 1, 2, 3 as for banks 1, 2, 1.
+  bank, and P2 has no other candidate in its group. Banks 1, 2, 1 keep it
+  from every state of the picker. In A0 and B0, banks 1, 2, 3 get 0.727
+  from some states, where the wrap from group 31 to group 0 loses two slots
+  instead of gaining one.
 * A connection that streams alone loses five slots to each command for
   another index of its bank. Three are lost while the command waits behind
   the connection's picks in R1, R2 and U, one is the slot that the command
@@ -608,10 +611,14 @@ distinct banks with a second group ahead (section Revision C0).
    * - connections 0, 4, 8, 12, 1 and 6
      - engine ``one_bank``
      - 0.706
-   * - one per 32-bit group, banks repeating 1, 2, 1 or 1, 2, 3, from
-       seven and six picker states
+   * - one per 32-bit group, banks repeating 1, 2, 1, from seven picker
+       states
      - engine ``sparse_states``
      - 0.762
+   * - one per 32-bit group, banks repeating 1, 2, 3, from six picker
+       states
+     - engine ``sparse_states``
+     - 0.727 to 0.762
    * - connections 105, 109 and 113 (one bank)
      - engine ``one_bank``
      - 1.000
@@ -1874,8 +1881,8 @@ Revision C0
 
 C0 removes the sparse-set limit of section Bank rule for three distinct
 banks. A sparse eligible set, with one connection in each 32-bit group and
-banks that repeat every third pick, gets 0.762 descriptors a cycle in A0 and
-B0, because each pick meets the write-back of the pick three ahead of it in
+banks that repeat every third pick, gets 0.727 to 0.762 descriptors a cycle
+in A0 and B0, because each pick meets the write-back of the pick three ahead of it in
 its bank, P2 has no other candidate in its group, and the next group's only
 bit is masked. In C0, P1 hands P2 a second group ahead, and P2 picks from
 it in that case. C0 is derived from B0. It keeps B0's limits (10 ps of hold
@@ -1971,8 +1978,8 @@ The C0 bench's ``rates`` run measures every row on fixed sets with grants
 that never run dry, after 200 cycles to settle, over 12,000 cycles for the
 sparse set, 6,400 for the streaming connection and 4,000 for the rest. The
 same run on the A0 RTL gives the A0 and B0 figures. The engine bench's
-``sparse_states`` run measures both sparse sets from seven picker states
-each, and gives the same figures as this table in every state.
+``sparse_states`` run measures both sparse sets from seven and six picker
+states, and gives figures within this table's in every state.
 
 .. list-table::
    :header-rows: 1
@@ -1983,7 +1990,7 @@ each, and gives the same figures as this table in every state.
      - C0
      - C0 target
    * - one per 32-bit group, banks repeating 1, 2, 3
-     - 0.762
+     - 0.727 to 0.762
      - 1.000
      - 0.99
    * - one connection

@@ -16,9 +16,10 @@ Release 1.4 delivers three revisions: A0; B0, an ECO of the routed A0
 databases that raises the hold uncertainty to 10 ps and cuts the data-net
 transition limit to 90 ps; and C0, derived from B0, whose engine picker
 takes a second group ahead, which brings a sparse eligible set with three
-distinct banks from 0.762 to 1.000 descriptors a cycle. In every revision
-the picker serves every eligible connection within the bound of the
-interface and holds sparse sets at 0.762 from every state, a ring node
+distinct banks from 0.727 to 0.762 to 1.000 descriptors a cycle. In every
+revision the picker serves every eligible connection within the bound of
+the interface and holds sparse sets with banks 1, 2, 1 at 0.762 from every
+state, a ring node
 takes no access once its ring reset has taken effect, a request pending at
 a core reset always completes, and `scan_en` is timed in the `shift` mode
 of sign-off (run record Picker and ring repairs). Release 1.4, whose
@@ -49,7 +50,7 @@ commit that its figures come from.
 
 | release | figures from | tag | changes since the release before |
 |---|---|---|---|
-| 1.4 | `1e930f3`, release run of 2026-12-23 06:08 UTC | `v1.4` | The picker of every revision passes over at most one eligible connection a cycle and bars a late starved connection's bank for one more cycle, so that no connection is left unserved and sparse sets hold 0.762 from every state; the ring node takes no data word once its ring reset has taken effect and no longer reports a served request as dropped at a core reset; `scan_en` is timed in sign-off's `shift` mode at every level. New engine and top bench runs for each fault (`fixed_set`, `sparse_states`, `pick_order`, `ring_reset_edge`, `core_reset_request`), chained behind existing runs where a bench has twelve. The routed C0 engine and the C0 top's ECO repair setup. The specification's limits now admit a wider outline and give C0 limits of its own (run record Picker and ring repairs). |
+| 1.4 | `1e930f3`, release run of 2026-12-23 06:08 UTC | `v1.4` | The picker of every revision passes over at most one eligible connection a cycle and bars a late starved connection's bank for one more cycle, so that no connection is left unserved and sparse sets with banks 1, 2, 1 hold 0.762 from every state; the ring node takes no data word once its ring reset has taken effect and no longer reports a served request as dropped at a core reset; `scan_en` is timed in sign-off's `shift` mode at every level. New engine and top bench runs for each fault (`fixed_set`, `sparse_states`, `pick_order`, `ring_reset_edge`, `core_reset_request`), chained behind existing runs where a bench has twelve. The routed C0 engine and the C0 top's ECO repair setup. The specification's limits now admit a wider outline and give C0 limits of its own (run record Picker and ring repairs). |
 | 1.3.1 | `40fe4ac`, release run of 2026-12-22 09:12 UTC | `v1.3.1` | The C0 top's recorded ECO share renewed from the release layout (20 instances, 0.087%), on which its record check had failed in the release run of 1.3. The C0 engine's record rows were already those of its final layout. No design, bench or flow change. |
 | 1.3 | `aabb23c`, release run of 2026-12-22 02:05 UTC, with the C0 engine's record rows of `a7f83b5` | `v1.3` | Revision C0: the engine's picker takes a second group ahead and passes over connections fairly (specification, section Revision C0), as a patch of the RTL and of the engine and top benches in `eco/c0`, with a new layout of the engine on B0's floorplan and an ECO of the routed B0 top. C0's engine tree gives one long branch a larger buffer, which keeps every clock net within 60 ps (run record Engine C0 layout). The insertion shares are derived again from the measured trees. The C0 top bench holds fixed sets in each engine to the picker's bounds and catches the picker mutants that survived the top's draw. The sign-off summary shows an own check that fails under a row of `signoff/pending` as open, and the timing summary covers C0. Clock cells are counted by threshold. A0 and B0 are unchanged. |
 | 1.2 | `dadc769`, release run of 2026-12-21 17:01 UTC | `v1.2` | The builder's flops kept to their 28 ps share and its SRAMs to their 20 ps lead, which release 1.1 missed: each level's clock tree is now trimmed on the global routes and again on its routed extraction, the builder's SRAM clock buffers are sized to their aim and its tree has a fast root buffer beside its clock pin, and the builder's tree holds its wires and leaf clusters as the top's does (run record Builder clock branches). The top's register tree is trimmed the same way, and its partition branches are trimmed to bring the partitions level at both corners (run record Top clock trim). The flow's stage reports take their wire estimates from the extraction rules, list every clock branch, and say whether the shares are met. The top's routed repair moved into `tools/`. |
@@ -137,7 +138,7 @@ C0, with B0's limits. The builder is B0's.
 | target | limit | engine | top | run |
 |---|---|---|---|---|
 | whole sign-off run, with the frozen check against B0 | SIGNOFF PASS | **OPEN**: die area (row of `signoff/pending`), every other check passes | **OPEN**: die area and the C0 engine's verdict (rows of `signoff/pending`), every other check passes | `runs/signoff/` |
-| sparse set, banks 1, 2, 3 | at least 0.99 a cycle | 1.000 (A0 and B0: 0.762) | | C0 engine bench `+test=rates` |
+| sparse set, banks 1, 2, 3 | at least 0.99 a cycle | 1.000 (A0 and B0: 0.727 to 0.762) | | C0 engine bench `+test=rates` |
 | other rows of the rate table | each at least its 1.2 figure | all met; four in one bank 0.625 (1.2: 0.600), banks 1, 2, 1 0.762, streaming 0.922 | | C0 engine bench `+test=rates`, goals of the whole run |
 | sparse sets from every picker state | 0.762 for banks 1, 2, 1 | 0.762 in every state, 1.000 for banks 1, 2, 3 | | C0 engine bench `+test=sparse_states` behind `rates`, bench check of the whole run |
 | no connection starved, bounds of the specification | overtaken by at most E + 5, passed-over within 4 | asserted in every run, passed | sparse sets and pairs in each engine: passed | C0 engine bench, every run; C0 top bench `+test=one_engine` |
@@ -219,10 +220,11 @@ Closed in release 1.4:
   picker of release 1.3.1, 8 got one descriptor in 2,000 with 0, 1, 4 and 8
   eligible; now each gets 500, overtaken by at most one descriptor of
   others (engine bench `+test=fixed_set`).
-- Sparse sets with banks repeating every third pick get 0.762 descriptors
-  a cycle from every state of the picker, where banks 1, 2, 1 fell to 0.627
-  from some states in every revision and banks 1, 2, 3 to 0.727 in A0 and
-  B0. A starved connection that had to wait behind the write-back of
+- Sparse sets with banks 1, 2, 1 get 0.762 descriptors a cycle from every
+  state of the picker, where they fell to 0.627 from some states in every
+  revision. In A0 and B0, banks 1, 2, 3 get 0.727 from some states, where
+  the wrap from group 31 to group 0 loses two slots instead of gaining one,
+  and 0.762 from the others. A starved connection that had to wait behind the write-back of
   another connection of its bank keeps its bank barred for one more cycle
   after its pick, in every group but its own (engine bench
   `+test=sparse_states`, seven and six states).
