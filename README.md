@@ -43,6 +43,18 @@ after the run (commit `65f0571`) now list, and with those rows the same
 step results read "NOT SIGNED OFF: 0 failed, 8 open". None of these
 misses is mended in release 1.4.
 
+After release 1.4, commits `91369c4` and `261700a` lay the top and the C0
+engine's clock out again, for these misses alone, and `bc41b76` renews the
+sign-off record and drops the five clock rows of `signoff/pending` (run
+record Clock mismatch after the picker repair). On the sign-off command's
+extraction of the development build of `c7e6f09`, timed by the own checks,
+the partitions' means lie 12.9 ps apart at SS and 12.3 ps at FF in A0,
+12.8 and 12.3 ps in B0 and 9.0 and 9.1 ps in C0, and the worst clock net
+of the C0 engine and top reads 59.3 ps. These are development figures: the
+whole runs and the release run of `c7e6f09` had not ended when this was
+written, and until they do, the tables below give release 1.4's figures
+and the rows of the C0 die area and utilization stay open.
+
 ## Releases
 
 A tag does not always travel with the branch, so each release names the
