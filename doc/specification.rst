@@ -58,7 +58,7 @@ partitions.
      - 10,000
      - 15,963
      - 20,908
-     - 23,073
+     - 22,169
      - none
      - M1 to M7
 
@@ -70,8 +70,8 @@ after repair and detailed placement with taps (``make check-utilization``)
 and the top's without taps (run record Top placement). The routed column
 is the sign-off command's count without taps and filler on the rebuilt
 layouts (run records Session engine setup closure, Frame builder
-utilization and Top closure), with scan flops, buffer trees, repair
-buffers and hold buffers. About
+utilization and Top closure; the top's on the layout of release 1.5),
+with scan flops, buffer trees, repair buffers and hold buffers. About
 17,000 of the builder's placed cells are buffers for its wide selects, for
 the 90 ps limit on its 2,112 SRAM input pins and for the scan-enable tree.
 The estimates add up to about 112,000 cells with four engines. The block
@@ -1657,51 +1657,62 @@ clock branches). The routed partitions give:
      - builder
      - share
    * - mean insertion at SS
-     - 276.3 ps
+     - 258.3 ps
      - 313.1 ps
      - 250 to 320 ps
    * - mean insertion at FF
-     - 145.4 ps
+     - 134.5 ps
      - 184.9 ps
      -
    * - clock skew
-     - 18.6 ps
+     - 18.4 ps
      - 21.8 ps
      -
    * - flop spread at SS, FF
-     - 16.5, 18.6 ps
+     - 18.4, 10.2 ps
      - 21.8, 15.8 ps
      - 28 ps
    * - SRAM lead at SS
-     - 8.3 to 11.0 ps
+     - 7.6 to 9.4 ps
      - 5.0 to 11.1 ps
      - up to 20 ps
    * - SRAM lead at FF
-     - -0.7 to 1.6 ps
+     - -3.3 to 0.2 ps
      - 2.6 to 9.3 ps
      - up to 20 ps
    * - worst clock transition
-     - 30.9 ps
+     - 30.2 ps
      - 28.1 ps
      - 60 ps
 
 Both partitions lie within the share. The builder's figure is 13 ps over
 the first split's 300 ps, for the root buffer named above, and the total of
 595 ps holds with the margin that the top's figures below show.
-Insertion, skew and clock transition are the sign-off command's figures
-from the release run, and flop spread and SRAM lead those of the own check
-(``make check-clock-insertion``) on the sign-off command's extraction, each
-lead against the flops that launch into that SRAM. Most flops near the
-builder's buffer column and in its corners are clock-gated, so some SRAM
-taps stand far away, and the chain of three buffers lets any tap be used.
-A negative lead means that the SRAM is clocked after its flops, which
-costs read time and eases its hold.
+Insertion and clock transition are the sign-off command's figures from
+the release run of 1.5, and flop spread and SRAM lead those of the own
+check (``make check-clock-insertion``) on the sign-off command's
+extraction, each lead against the flops that launch into that SRAM. The
+sign-off command gives its clock skew only in a run's logs, which the
+repository does not hold, so both partitions' clock skew was read by the
+command's clocks check on a rebuild of commit ``c7e6f09`` whose final
+layouts equal the release run's (the same SHA-256 of each final DEF) and
+whose insertion and clock transition agree with the release run's (run
+record Runs, section Sign-off runs). Most
+flops near the builder's buffer column and in its corners are
+clock-gated, so some SRAM taps stand far away, and the chain of three
+buffers lets any tap be used. A negative lead means that the SRAM is
+clocked after its flops, which costs read time and eases its hold.
 
 The top feeds the partitions by a trunk of repeaters from the clock port to
 the middle of the spine, with a branch to each partition, and delays the
 root of its own register tree so that the partitions' flops are clocked
-about 20 ps after the top's own. The branch buffers of all partitions are
-chosen together, to bring their mean insertions closest, and after global
+about 20 ps after the top's own. Each engine's branch takes up to five
+low-threshold delay buffers (BUFx4, BUFx3 and BUFx2), and the top reads
+the builder's timing view 4.6 ps later at SS and 2.5 ps later at FF, the
+amount by which the sign-off command's extraction puts the builder's tree
+further after its view than the engine's (run record Clock mismatch after
+the picker repair). The branch buffers of all partitions are chosen
+together, to bring their mean insertions closest, and after global
 routing every group of the top's registers that arrives more than 10 ps
 early gets a delay buffer (run record Top closure). The register tree's
 wire between two of its cells is held to 60 um and each leaf cluster to
@@ -1712,7 +1723,7 @@ clock gate and leaf buffer of the register tree with a flop outside an
 branch is resized to bring the partitions' mean insertions level at both
 corners; on the routed extraction the register tree is trimmed once more,
 each cell only to its twin of the other threshold (run record Top clock
-trim). The release run gives:
+trim). The release run of 1.5 gives:
 
 .. list-table::
    :header-rows: 1
@@ -1722,29 +1733,31 @@ trim). The release run gives:
      - top
      - limit or share
    * - clock latency of the top's own registers at SS, sign-off
-     - 450.1 ps
+     - 474.8 ps
      - 595 ps
    * - port skew at SS, sign-off
-     - 6.8 ps
+     - 8.4 ps
      -
    * - top's own flop spread at SS, FF
-     - 17.1, 16.2 ps
+     - 17.6, 14.9 ps
      - 26 ps
    * - partitions' mean insertion apart at SS, FF
-     - 10.1, 15.6 ps
+     - 12.9, 12.3 ps
      - 16 ps
    * - latest insertion at SS, FF
-     - 538.4, 320.6 ps
+     - 555.6, 324.3 ps
      - 595 ps
    * - skew across the levels at SS, FF
-     - 58.3, 51.0 ps
+     - 51.1, 44.1 ps
      - 100 ps
    * - worst clock net at SS
-     - 51.9 ps (top), 55.9 ps (flat)
+     - 54.2 ps (top, and the worst flat)
      - 60 ps
 
-The last five rows are the own checks' on the sign-off command's
-extraction. The register tree of release 1.0 missed the top's share
+The latency is the whole sign-off run's, and the port skew was read, like
+the partitions' clock skew above, on the rebuild of ``c7e6f09``. The last
+five rows are the own checks' on the sign-off command's extraction. The
+register tree of release 1.0 missed the top's share
 (34.9 ps at SS) and the 60 ps limit (82.5 ps on one inner net), because
 the tree builder placed one of its buffers in the middle channel and drove
 two loads 112 um apart from it. Both are met since its wires and leaf
@@ -1805,8 +1818,8 @@ them, over the A0 layout's placed instances without filler and tap cells.
 Fill is taken out and put back around every changed cell, and taps are
 fixed by the floorplan, so neither is a cell that the ECO chooses to
 change. The rebuilt A0 layouts hold 17,571 such instances in an engine,
-60,189 in the builder and 23,073 in the top, so the ECO may change about
-527, 1,805 and 692 of them.
+60,189 in the builder and 22,169 in the top, so the ECO may change about
+527, 1,805 and 665 of them.
 
 The ECO runs on a copy of each routed A0 database (``make eco``). It reads
 the A0 constraints followed by the B0 overlay, repairs slew against 90 ps
@@ -2031,45 +2044,45 @@ Timing and layout
 
 P1 and P2 each keep one cycle. The picker's register-to-register paths meet
 the engine's internal target of 700 ps at synthesis by 20.0 ps, against
-27.1 ps in A0. The synthesis at the real period gives 14,921 cells
-(12,823 in A0 with the same constraints), so C0 adds 2,098 cells, 16% of
-the engine, where the plan estimated about 800. The forms tried are in run
-record C0 picker.
+27.1 ps in A0. The synthesis at the real period gives 15,154 cells
+against A0's 13,135 (whole runs of release 1.5), so C0 adds 2,019 cells,
+15% of the engine, where the plan estimated about 800. The forms tried
+are in run record C0 picker.
 
 The C0 engine is a new layout of the patched netlist on the B0 engine's
 floorplan: the same outline, pins and pin order, macro places and power
 grid, built by the engine's own floorplan scripts, with the B0 constraint
 overlay read from the first stage. An ECO on the routed B0 engine would
-have to place about 2,100 new cells among the old ones. The engine's
-cells then fill 63.7% of its rows after placement, against the 54% target
+have to place about 2,000 new cells among the old ones. The engine's
+cells then fill 65.3% of its rows after placement, against the 54% target
 that sized the outline, because the outline stays as B0's. The own check
 of utilization fails on C0 for that reason. Placed with the B0 constraints
 from its first placement, A0's own netlist already fills 55.5% of the same
 rows, so the 90 ps transition limit takes 3.6 points before any picker
 change, and the plan's estimate of about 800 cells would bring the engine
 to about 59% by proportion, an estimate (run record Engine C0 layout, section
-Utilization). The clock tree is aimed at the
-B0 engine's mean insertion within 2 ps at SS and FF. With the A0 root
-buffer alone it came out 11 ps early at SS, so a small low-threshold
-buffer at the pin drives the A0 root buffer. One branch buffer of the
-tree stands 40 to 46 um from two of its leaf buffers, and it is a BUFx16f
-rather than the tree builder's BUFx12f, so that the edge at those leaves
-stays within the 60 ps of every clock net (54.8 ps on the sign-off
-command's extraction). The flow's report puts the flops' mean 0.1 ps
-before the B0 engine's at SS and 1.1 ps after it at FF, with the
-constraints' port driver. The own check on the sign-off command's
-extraction puts it 2.3 ps before at SS and 0.2 ps after at FF, and the
-views 2.2 ps after at both corners, from the pin without a driver (run
-record Engine C0 layout).
+Utilization). The clock tree is built behind two root
+buffers, a BUFx4 and a small low-threshold buffer at the pin, with the
+branch buffer ``clkbuf_3_2__f_clk`` a BUFx16f. A clock ECO on
+the routed database, run before the routed setup repair, then changes the
+tree: the BUFx2 root buffer at the pin is taken out, the BUFx4 root becomes
+a BUFx8, the four far loads of ``clknet_leaf_1_clk`` go on a BUFx10 at
+(86, 44) um between banks 2 and 3, and ``clkbuf_1_0_0_clk`` takes its
+low-threshold twin. The whole sign-off runs of release 1.5 put the mean
+insertion at 255.3 ps at SS and 137.9 ps at FF, against the B0 engine's
+258.3 and 134.5 ps, and the own check on the sign-off command's extraction
+puts the worst clock net at 59.3 ps, ``clknet_0__03276_``, within the
+60 ps of every clock net (run record Clock mismatch after the picker
+repair).
 
 The C0 top is an ECO on the routed B0 top, run by the B0 ECO's script
 against the C0 engine's views and merged with the C0 engine's layout and
-the builder's B0 layout. The builder is the B0 builder, unchanged. On the
-C0 engine of the release run of 1.3 the ECO added 10 cells and resized 10,
-and no trim of the partitions' branches was needed: the own check on the
-sign-off command's extraction puts the partitions' mean insertions
-9.5 ps apart at SS and 14.7 ps at FF, against 10.0 and 15.7 ps in B0 and the 16 ps share (run record
-Top C0 ECO).
+the builder's B0 layout. The builder is the B0 builder, unchanged. In the
+release run of 1.5 the ECO added 12 cells, resized 16 and moved 1, and no
+trim of the partitions' branches was needed: the own check on the
+sign-off command's extraction puts the partitions' mean insertions 9.0 ps
+apart at SS and 9.1 ps at FF, against 12.8 and 12.3 ps in B0 and the
+16 ps share.
 
 Model checking
 ==============

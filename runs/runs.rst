@@ -597,3 +597,9 @@ Sign-off runs
 
 Excerpts of each whole sign-off run are in ``runs/signoff/``, and the
 figures of the last recorded run of each level are in ``runs/signoff.csv``.
+
+``runs/signoff/clock_rebuild.txt`` holds the clocks check of each A0 level
+on a rebuild of commit ``c7e6f09``, whose final layouts have the release
+run's SHA-256, with the own check of the top's clock nets on the same
+extraction. It gives the partitions' clock skew and the top's port skew,
+which the release run's excerpts do not hold.

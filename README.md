@@ -63,7 +63,12 @@ whole runs took 1,129 s (engine), 1,991 s (builder) and 5,520 s (top) in
 A0, 1,245 s, 1,685 s and 4,389 s in B0, and 1,320 s (engine) and 3,647 s
 (top, at `-j 12`) in C0. The largest step peaks were 18.8 GB (builder
 B0), 17.3 GB (top C0) and 16.7 GB (builder A0). The commits after
-`c7e6f09` change documents and the README alone.
+`c7e6f09` change documents, run records and the README alone. The
+partitions' clock skew and the top's port skew in the specification
+(section Clock tree) come from the sign-off command's clocks check on a
+rebuild of `c7e6f09` whose final layouts have the release run's SHA-256
+(`runs/signoff/clock_rebuild.txt`), since the release run's excerpts do
+not hold them.
 
 The summary reads "NOT SIGNED OFF: 0 failed, 3 open". Open, each a row of `signoff/pending`:
 the C0 engine's and top's whole runs (die area) and the C0 engine's
