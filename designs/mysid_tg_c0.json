@@ -47,7 +47,7 @@
     "seconds": 12,
     "plusargs": [
       "+test=workload",
-      "+test=one_connection",
+      "+test=one_connection +then=descriptor_count",
       "+test=one_engine",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",

@@ -2494,9 +2494,13 @@ bench check.
        ready
      - pass, ``FIGURE mac_gbps 544.10``, no bubble from beat 1,000 to 6,800
    * -
-     - ``one_connection``
-     - all traffic on one connection
-     - pass, 544.10 Gb/s
+     - ``one_connection +then=descriptor_count``
+     - all traffic on one connection; then engine 2 alone serves the
+       rotating set of the fixed-set phase with 1,030 segments a member,
+       and every counter is read whole once engine 2's DESCRIPTORS is past
+       32,768, where bit 15 is set and its upper half is still zero
+     - pass, 544.10 Gb/s; 32,992 descriptors at one frame a cycle, every
+       counter equal to the reference model
    * -
      - ``one_engine``
      - 16 connections on engine 0 (west) over all four banks, then 16 on

@@ -2246,6 +2246,33 @@ module mysid_tg_tb;
                      CORE_RESET_OFFSETS));
     endtask
 
+    // One engine's DESCRIPTORS past 32,768: the snapshot takes each counter
+    // in a lower and an upper 16-bit half, and only a count with bit 15 set
+    // tells the upper half's bits apart from the lower half's. The rotating
+    // set of the fixed-set phase, 32 members with 1,030 segments each, runs
+    // at one frame a cycle on engine 2 alone, and the counters are then read
+    // whole against the reference model.
+    localparam int COUNT_ENGINE = 2;
+    localparam int COUNT_SEGMENTS = 1030;
+    localparam int COUNT_FLOOR = 32768;
+
+    task automatic run_descriptor_count();
+      int rotating[$];
+      int rotating_positions[4] = '{8, 25, 30, 3};
+      load_small_templates();
+      for (int g = 0; g < CONNECTIONS / 32; g++) begin
+        rotating.push_back(32 * g + rotating_positions[g % 4]);
+      end
+      run_set("long rotating set", COUNT_ENGINE, rotating, COUNT_SEGMENTS, ROTATING_RATE_TARGET);
+      if (scoreboard.descriptors[COUNT_ENGINE] < COUNT_FLOOR) begin
+        fail($sformatf("descriptor count: engine %0d sent %0d descriptors, at least %0d required", COUNT_ENGINE,
+                       scoreboard.descriptors[COUNT_ENGINE], COUNT_FLOOR));
+      end
+      check_counters("descriptor count");
+      note($sformatf("descriptor count: DESCRIPTORS of engine %0d read %0d (%08h)", COUNT_ENGINE,
+                     scoreboard.descriptors[COUNT_ENGINE], 32'(scoreboard.descriptors[COUNT_ENGINE])));
+    endtask
+
   endclass
 
   bench_steps steps;
@@ -2275,6 +2302,7 @@ module mysid_tg_tb;
       "commands": steps.run_commands();
       "ring_reset_edge": steps.run_ring_reset_edge();
       "core_reset_request": steps.run_core_reset_request();
+      "descriptor_count": steps.run_descriptor_count();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
