@@ -603,3 +603,9 @@ on a rebuild of commit ``c7e6f09``, whose final layouts have the release
 run's SHA-256, with the own check of the top's clock nets on the same
 extraction. It gives the partitions' clock skew and the top's port skew,
 which the release run's excerpts do not hold.
+
+``runs/signoff/descriptor_count.txt`` holds the sign-off command's bench
+check of the top bench with its ``descriptor_count`` run, on commit
+``261d375`` in A0 and C0, and on copies of ``320d845`` and ``261d375``
+with the upper half of each engine's count taken from bits 30:15: the
+bench of ``320d845`` passes that copy and the new run fails it.

@@ -63,7 +63,11 @@ whole runs took 1,129 s (engine), 1,991 s (builder) and 5,520 s (top) in
 A0, 1,245 s, 1,685 s and 4,389 s in B0, and 1,320 s (engine) and 3,647 s
 (top, at `-j 12`) in C0. The largest step peaks were 18.8 GB (builder
 B0), 17.3 GB (top C0) and 16.7 GB (builder A0). The commits after
-`c7e6f09` change documents, run records and the README alone. The
+`c7e6f09` change documents, run records and the README alone, except
+`261d375`, which adds the top bench's `descriptor_count` run (section
+Status) and changes no RTL, constraint, flow or layout. The release run
+did not run it: the top's bench, mutant, coverage and gate-level figures
+of the release run come from the bench without it. The
 partitions' clock skew and the top's port skew in the specification
 (section Clock tree) come from the sign-off command's clocks check on a
 rebuild of `c7e6f09` whose final layouts have the release run's SHA-256
@@ -211,6 +215,26 @@ Closed:
   on a clean clone of commit `b5c2fab` with an empty HOME, on the newly
   started machine of the run of `9c92cb0`.
 
+Since release 1.5, at commit `261d375` (not in a release run):
+
+- The top bench reads every counter whole after one engine's DESCRIPTORS
+  passes 32,768 (top bench `+test=descriptor_count`, behind
+  `one_connection`, in every revision): engine 2 alone serves the
+  rotating set of the fixed-set phase, 32,992 descriptors at one frame a
+  cycle. No earlier run took any engine's count past 2^15, so a snapshot
+  that took bits 30:15 of each engine's count as DESCRIPTORS' upper half
+  read the same as the correct one. A copy of `mysid_tg_counters` with
+  that fault passes every run of the bench of `320d845` and fails the new
+  run, DESCRIPTORS of engine 2 reading 98,528 against 32,992 (the sign-off
+  command's bench check on both copies, `runs/signoff/descriptor_count.txt`).
+  The A0 and C0 top benches pass
+  all 12 runs, and CI passed on a clean clone of `261d375` with an empty
+  HOME (`make ci` 561 s), where the top's mutation check caught 28 of 30
+  and 20 of 20, its two survivors the FIN's sequence increment and the
+  builder's `desc_credit` reset that the specification answers (section
+  Verification, top 8 and top 18), and its
+  coverage read 100% of lines and 99.8% of branches.
+
 Closed in release 1.5:
 
 - The top's partitions meet their 16 ps mismatch share at both corners in
@@ -341,6 +365,21 @@ Weaknesses:
   process spread, the partitions' insertions can lie further apart than
   at either signed corner, and nothing here measures that.
 - The flat own checks of the top take 4 to 13 minutes each in the timer.
+- No run carries any counter into its upper half. The largest counts of
+  any run are 32,992 descriptors of engine 2 and 32,992 frames
+  (`descriptor_count`), 35,536 frames and 2,274,304 bytes (`one_engine`),
+  and fewer than 2,500 commands, so fewer dropped and aborted. The late
+  carry into each counter's upper half, and the snapshot's take of the
+  upper halves one cycle after the lower, are never exercised, and a fault
+  that takes an upper half from one bit too low passes every run for
+  BYTES, DROPPED and ABORTED, and for the DESCRIPTORS of engines 0, 1 and
+  3 where it touches one engine alone. A carry takes 65,536 descriptors or
+  frames, at least 65,536 cycles, or 2^24 bytes.
+- The top bench's runs take 39 to 48 s together in the sign-off command's
+  bench check (38.9 s with four runs side by side on an idle machine, 48
+  s in CI beside the other levels' checks), at or over the 40 s beyond
+  which the command notes that its gate-level and mutation checks slow
+  down; `descriptor_count` adds about 4.3 s of it.
 - The sign-off command's comparison of the builder's synthesized netlist
   with its RTL (its `rtl` check, in A0 and B0) passes with a note that
   some compare points in the CRC rest on 20,000 random cycles rather than
