@@ -108,10 +108,10 @@ its whole sign-off run is recorded in ``runs/signoff/mysid_tg.txt``.
        top's flops and a 30 ps flop spread.
      - medium
      - Skew table of 20, 10, 40 and 20 ps (90 ps) at SS and FF.
-     - run records Session engine routing, Frame builder routing and Top
-       routing, with the partitions' means 17 ps apart at SS, over their
-       share, and skew across the levels measured only on the top's first
-       floorplan (62 ps at SS, own check ``check-clock-insertion``)
+     - own check ``make check-clock-insertion`` on the final layouts, in
+       the release run of 1.5: the partitions' means 12.9 ps apart at SS
+       and 12.3 ps at FF in A0, within their 16 ps share, and skew across
+       the levels 51.1 ps at SS and 44.1 ps at FF, within 100 ps
    * - S1
      - A 64-byte frame queued behind a 1,518-byte frame waits for the long
        frame's 24 beats to be buffered and misses the 16-cycle limit.

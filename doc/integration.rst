@@ -49,9 +49,11 @@ Read the views as follows:
   slow clock-to-output. It is written from the functional constraints
   without the port driver, so that no driver delay is counted into its
   arcs. The arcs start at the ``clk`` pin and contain the block's own
-  clock tree. The command inputs of ``mysid_tg``, for example, need about
-  310 ps of hold after the edge at the ``clk`` pin at SS, because the
-  registers behind them are clocked about 420 ps after that pin. Time
+  clock tree. The command inputs of ``mysid_tg``, for example, need 297
+  to 333 ps of hold after the edge at the ``clk`` pin at SS in the A0
+  view of release 1.5 (at the smallest input transition), because the
+  registers behind them are clocked through the block's tree long after
+  that pin. Time
   ``shift`` with its SDC on the netlist.
 * The timing model of ``mysid_tg`` leaves out the path exceptions that
   name an end point, among them the bounds on the ring crossings. Time
@@ -160,26 +162,28 @@ port registers:
      - TT
      - FF
    * - ``clk``, top registers
-     - 450 ps
-     - 326 ps
-     - 256 ps
+     - 475 ps
+     - 342 ps
+     - 266 ps
    * - ``ring_clk``, ring registers
-     - 239 ps
-     - 176 ps
-     - 140 ps
+     - 232 ps
+     - 170 ps
+     - 135 ps
 
-The ``clk`` figures come from the release run of 1.2 and the run record
-Timing summary gives them with their run for every level; the
-``ring_clk`` ones are release 1.1's and were not measured again. B0 keeps
-A0's clock tree, so they hold for B0 too.
+The ``clk`` figures come from the whole sign-off runs of release 1.5, and
+the run record Timing summary gives them for every level, revision and
+corner. The ``ring_clk`` ones are the sign-off command's clocks check on a
+rebuild of the A0 layouts of release 1.5 whose final layouts equal the
+release run's (run record Runs, section Sign-off runs). B0 keeps A0's
+clock tree, and C0's top keeps B0's, so they hold for B0 and C0 too.
 
 Across all three levels, the project's own clock check
-(``make check-clock-insertion``) reads 538.4 ps of insertion and 58.3 ps
-of skew at SS, and 320.6 ps and 51.0 ps at FF, on the A0 layouts of the
-release run of 1.2, and every share of the specification's skew table is
-met: the partitions' mean insertions lie 10.1 ps apart at SS and 15.6 ps
-at FF against 16 ps, the top's own flops spread 17.1 and 16.2 ps against
-26 ps, and each partition's own flops at most 21.8 and 18.6 ps against
+(``make check-clock-insertion``) reads 555.6 ps of insertion and 51.1 ps
+of skew at SS, and 324.3 ps and 44.1 ps at FF, on the A0 layouts of the
+release run of 1.5, and every share of the specification's skew table is
+met: the partitions' mean insertions lie 12.9 ps apart at SS and 12.3 ps
+at FF against 16 ps, the top's own flops spread 17.6 and 14.9 ps against
+26 ps, and each partition's own flops at most 21.8 and 15.8 ps against
 28 ps.
 
 Port budgets
@@ -286,9 +290,10 @@ of each belongs to chain ``k``:
      - ``scan_out``
    * - 0 to 19
      - ``u_engine0`` on 0 to 4, up to ``u_engine3`` on 15 to 19
-     - 538, 538, 538, 538, 534 in each engine
+     - 539, 539, 539, 539, 538 in each engine
      - ``clk``
-     - true
+     - inverted on the first four of each engine, true on the fifth (4,
+       9, 14 and 19)
    * - 20 to 30
      - ``u_builder``
      - 919
@@ -331,7 +336,8 @@ and M6 straps below them. Connect your grid to every M7 strap.
 The static IR drop limit of 3% per rail is shared out as 2% in the top and
 1% in each partition, and the 3% is reached at the block's M7 pins. Your
 grid must deliver the supply at those pins, with its own drop counted
-outside this budget. The whole sign-off runs of the A0 levels give, at TT:
+outside this budget. The whole sign-off runs of the A0 levels of release
+1.5 give, at TT:
 
 .. list-table::
    :header-rows: 1
@@ -340,28 +346,27 @@ outside this budget. The whole sign-off runs of the A0 levels give, at TT:
    * - level
      - activity
      - power
-     - IR drop, VDD and VSS
+     - static IR drop, the worse supply net
    * - ``mysid_engine``
      - its own bench run ``bank_hazard``
-     - 28.1 mW
-     - 0.71%, 0.63% of 1%
+     - 28.0 mW
+     - 0.73% of 1%
    * - ``mysid_builder``
      - its own bench run ``latency``
-     - 52.2 mW
-     - 0.63%, 0.76% of 1%
+     - 52.5 mW
+     - 0.49% of 1%
    * - ``mysid_tg``
      - the top bench run ``workload``, 544 Gb/s
      - 169.5 mW
-     - 1.71%, 1.77% of 2%
+     - 1.77% of 2%
 
 The top's figure counts each partition with the power of its own run
 (164.5 mW for the five), so the top's own logic takes 5.0 mW at the
-workload. The top's largest drop, 1.77% on VSS, lies at ``u_engine0``.
-Added to the largest partition drop, the builder's 0.76%, it gives at most
-2.5% of the 3%. Power and drop count 3 mW for each of the 16 connection
-SRAMs and 2 mW for each of the 8 builder SRAMs, and rest on their
-typical-only models, so they are estimates. The figures are from the whole
-sign-off runs listed under Sign-off runs in the run records.
+workload. Added to the largest partition drop, the engine's 0.73%, the
+top's 1.77% gives 2.50% of the 3%. Power and drop count 3 mW for each of
+the 16 connection SRAMs and 2 mW for each of the 8 builder SRAMs, and rest
+on their typical-only models, so they are estimates. The figures are from
+the whole sign-off runs listed under Sign-off runs in the run records.
 
 B0
 ==
@@ -389,9 +394,9 @@ instances change.
        above, and the same port budgets
 
 Your floorplan, power grid and clock tree for A0 therefore serve B0 as
-well. In the release run the ECO added one buffer in the engine, 45
-buffers with 46 resized and 2 moved cells in the builder, and 1 buffer
-in the top, all far below 3% of each level's instances. B0's timing per
+well. In release 1.5 the ECO added 2 cells and resized 2 in the engine,
+added 13, resized 20 and moved 1 in the builder, and changed nothing in
+the top, all far below 3% of each level's instances. B0's timing per
 mode and corner is in the run record Timing summary.
 
 The controller

@@ -40,43 +40,43 @@ partitions.
    * - ``mysid_engine``
      - ``u_engine0`` to ``u_engine3``
      - 20,000
-     - 12,624
-     - 18,260
-     - 17,571
+     - 13,135
+     - 19,220
+     - 18,193
      - 4 x ``fakeram_256x128``
      - M1 to M6
    * - ``mysid_builder``
      - ``u_builder``
      - 22,000
-     - 38,974
-     - 60,777
-     - 60,189
+     - 38,834
+     - 61,120
+     - 60,228
      - 8 x ``fakeram7_64x256``
      - M1 to M6
    * - ``mysid_tg``
      - top
      - 10,000
-     - 15,963
-     - 20,908
+     - 14,283
+     - 19,382
      - 22,169
      - none
      - M1 to M7
 
-The counts are cells of the level's own, without the partitions. The
-synthesis column is each level's synthesis at SS with regular and low
-threshold cells, before scan, the latest for the partitions and the trial
-synthesis for the top. The placed column counts the partitions' cells
-after repair and detailed placement with taps (``make check-utilization``)
-and the top's without taps (run record Top placement). The routed column
-is the sign-off command's count without taps and filler on the rebuilt
-layouts (run records Session engine setup closure, Frame builder
-utilization and Top closure; the top's on the layout of release 1.5),
-with scan flops, buffer trees, repair buffers and hold buffers. About
-17,000 of the builder's placed cells are buffers for its wide selects, for
-the 90 ps limit on its 2,112 SRAM input pins and for the scan-enable tree.
+The counts are cells of the level's own, without the partitions, in the A0
+layouts of release 1.5. The synthesis column is the sign-off command's
+count of synthesized cells in the whole runs of release 1.5. The placed
+column counts the partitions' cells after repair and detailed
+placement with taps (``make check-utilization``) and the top's without
+taps. The routed column is the sign-off command's count of placed cells
+without taps and filler on the final layouts, with scan flops, buffer
+trees, repair buffers and hold buffers. The placed and routed counts were
+read on a rebuild of commit ``c7e6f09`` whose final layouts equal the
+release run's (run record Runs, section Sign-off runs). About 17,600 of
+the builder's placed cells are net buffers for its wide selects, for the
+90 ps limit on its 2,112 SRAM input pins and for the scan-enable tree.
 The estimates add up to about 112,000 cells with four engines. The block
 holds 24 SRAMs. The specification's ceilings bar the synthesized cells:
-25,240 for the engine, twice its 12,620 cells at 1,024 connections, and
+25,240 for the engine, twice the engine's 12,620 cells at RTL freeze, and
 twice the estimate for the others, 44,000 for the builder and 20,000 for
 the top. Every level's synthesis is within its ceiling. The
 ceilings do not apply to the placed and routed counts, which include the
@@ -98,23 +98,23 @@ The sizing parameter is ``CONNECTIONS``, the number of connections per
 engine, in the RTL package. It sets the width of the eligibility bitmap, the
 picker and the used depth of each bank, and never the throughput or the SRAM
 count. It could be set anywhere from 512 to 1,024 to bring the engine
-nearest its estimate. At 1,024 the engine has 12,624 cells in its latest
-synthesis (11,635 with 2,684 flops in the first), and at 512 it had 8,383
-cells (2,095 flops). The estimate of 20,000 cannot be
-reached within that range, so ``CONNECTIONS`` stays at 1,024, the depth of
-the banks. The cell counts are estimates, and no level is padded to reach
-one.
+nearest its estimate. At 1,024 the engine has 13,135 cells (11,635 with
+2,684 flops in its first synthesis), and at 512 it had 8,383 cells (2,095
+flops) in a synthesis before the picker repair of release 1.4. The
+estimate of 20,000 cannot be reached within that range, so
+``CONNECTIONS`` stays at 1,024, the depth of the banks. The cell counts
+are estimates, and no level is padded to reach one.
 
 The builder came out at 37,774 cells with 11,023 flops in its first trial
-synthesis and at 38,974 cells in the synthesis of its final placement, well
-above its estimate. Its three 1,024-bit header stages (3,072 flops), the
-four-beat landing register (2,048 flops), the two beat registers (1,036
-flops), the input FIFO (about 1,100 flops), the info table (832 flops) and
-the frame table (768 flops) account for most of it, and about 8,300
-inverters sit on flop outputs.
+synthesis and now has 38,834, well above its estimate. Its three 1,024-bit
+header stages (3,072 flops), the four-beat landing register (2,048 flops),
+the two beat registers (1,036 flops), the input FIFO (about 1,100 flops),
+the info table (832 flops) and the frame table (768 flops) account for
+most of it, and about 8,300 inverters sit on flop outputs.
 
 The top's trial synthesis gave 15,963 cells of its own, above the estimate of
-10,000. Most of them are the four twelve-entry descriptor FIFOs:
+10,000, and the top now has 14,283. Most of them are the four twelve-entry
+descriptor FIFOs:
 
 .. list-table::
    :header-rows: 1
@@ -219,8 +219,8 @@ as follows:
      - chain lengths
    * - ``mysid_engine``
      - 5
-     - 2,686
-     - 4 x 538, 534
+     - 2,694
+     - 4 x 539, 538
    * - ``mysid_builder``
      - 12
      - 11,023
@@ -238,8 +238,10 @@ as follows:
      -
      - 4 x 5 + 12 + 9 + 1
 
-The chain lengths are from the placed netlists, and the netlist checks in
-section Verification find every scan flop on exactly one chain. On the top's
+The chain lengths are those that the chain trace of the netlist checks in
+section Verification reads on the routed netlists of release 1.5, on the
+rebuild of commit ``c7e6f09`` (run record Runs, section Sign-off runs), and
+those checks find every scan flop on exactly one chain. On the top's
 second floorplan its own chains are stitched clock gate by clock gate: nine
 of 788 or 786 flops on ``clk`` and one of 606 on ``ring_clk``, which the
 scan shift run of the routed netlist (``make scan-mysid_tg``) checks end to
@@ -1241,9 +1243,11 @@ partition's budget must cover the other two and the partition's clock lag
 behind the top's registers, so that the partition's own sign-off guarantees
 the top's path. For a partition's input the lag adds time to setup, so the
 maximum needs only the top's wire, and the minimum must be lowered by the
-lag less the top's shortest wire. The top's figures are at SS on the
-sign-off command's extraction of the release run, read across the levels by
-the project's flat timing.
+lag less the top's shortest wire. The top's wire and buffer figures are
+at SS on the sign-off command's extraction of the release run of 1.0, read
+across the levels by the project's flat timing, and were not read again on
+later layouts. The whole runs of the top in release 1.5 time every one of
+these paths with the top's own wires and pass.
 
 .. list-table::
    :header-rows: 1
@@ -1295,9 +1299,10 @@ The clock lag is the time by which the builder's mean register is clocked
 after the top's reference register. For setup it takes both late arrivals,
 and for hold at FF the builder's late arrival against the reference's early
 one. Measured across the levels, it was 37 ps at SS and 57 ps for hold at FF
-in the release run, and 37 ps and 68 ps in the last run of the run record
-MAC output margin. The budgets take 45 ps at SS and 60 ps at FF. A top tree
-that clocks the builder later than that eats into the builder's 411 ps, and
+in the release run of 1.0, and 37 ps and 68 ps in the last run of the run
+record MAC output margin; it was not measured on later layouts. The
+budgets take 45 ps at SS and 60 ps at FF. A top tree that clocks the
+builder later than that eats into the builder's 411 ps, and
 the top's sign-off then reads the difference on the MAC outputs. In ``func``
 the scan chains carry nothing, and the top's wire into engine 2's chain
 (143 ps) is 23 ps more than the 600 ps link budget leaves, so only the top's
@@ -1382,7 +1387,8 @@ The engine's height follows its banks, and its width follows its area:
    * - core height: bank, 2 um halo, channel for the port registers under
        the banks, on whole rows
      - 90.72 um
-   * - cells after scan, placement and repair, taps included
+   * - cells after scan, placement and repair, taps included, in the
+       layout from which the outline was sized
      - 2,420 um\ :sup:`2`
    * - room for them at 54% utilization
      - 4,480 um\ :sup:`2`
@@ -1394,8 +1400,10 @@ The engine's height follows its banks, and its width follows its area:
      - 123.066 x 92 um, 11,322 um\ :sup:`2`
 
 The first estimate was 128 x 92 um, and the first outline, sized from the
-synthesized area, was 113.832 x 92 um. It was 64.4% full once placed, and
-the final outline is 52.4% full (run record Session engine placement). The
+synthesized area, was 113.832 x 92 um. It was 64.4% full once placed (run
+record Session engine placement), and the final outline is 53.8% full after
+placement, 2,428 um\ :sup:`2` of cells on 4,510 um\ :sup:`2` of rows, and
+56.3% full as routed (``make check-utilization``). The
 four banks stand in one row against the edge away from the spine, each on
 whole rows. Banks 0 and 3 stand at the two ends with their pins facing
 inward, and banks 1 and 2 stand back to back in the middle with their pins
@@ -1422,7 +1430,8 @@ area:
    * - core height: four ``fakeram7_64x256`` of 46.8 um, two rows between
        the macros of each pair, the gap for the descriptor pins
      - 203.04 um
-   * - cells after scan, placement and repair, taps included
+   * - cells after scan, placement and repair, taps included, in the
+       layout from which the outline was sized
      - 8,380 um\ :sup:`2`
    * - room for them at 46% utilization
      - 18,220 um\ :sup:`2`
@@ -1433,11 +1442,12 @@ area:
    * - die with a 1.08 um margin on each side
      - 160.758 x 204.12 um, 32,814 um\ :sup:`2`
 
-The first estimate was 140 x 204 um. The final outline is 46.4% full as
-placed and 48.6% full as routed (run record Frame builder utilization).
-Before the chains were stitched gate by gate it was 49.2% full as routed,
-because 3,022 of its 4,865 hold buffers served shift paths that crossed
-between the builder's 21 clock branches. The template column of four
+The first estimate was 140 x 204 um. The final outline is 45.9% full after
+placement, 8,388 um\ :sup:`2` of cells on 18,260 um\ :sup:`2` of rows, and
+48.6% full as routed (``make check-utilization``). Before the chains were
+stitched gate by gate it was 49.2% full as routed (run record Frame
+builder utilization), because 3,022 of its 4,865 hold buffers served shift
+paths that crossed between the builder's 21 clock branches. The template column of four
 macros, with their pins east, stands on the builder's west edge, two above
 and two below the descriptor pins. The merge, payload, checksum, read-out
 and CRC logic fills the middle. The buffer column of four macros, with their
@@ -1487,103 +1497,49 @@ stages that take SRAM data register it without logic.
    * - spine
      - one register stage every 150 um
 
-The routed partitions meet these budgets:
+The whole sign-off runs of release 1.5 meet these budgets at every level
+of A0 and B0, each with SIGNOFF PASS. In A0 they give 29 checks passed in
+each partition and 30 in the top, with the partitions timed at the top by
+their timing views:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
-
-   * - figure
-     - engine
-     - builder
-   * - worst setup slack at SS
-     - +2.1 ps
-     - +32.6 ps
-   * - worst hold slack at FF
-     - +10.0 ps
-     - +8.5 ps
-   * - worst data transition (flow)
-     - 88.8 ps
-     - 98.1 ps
-   * - transition misses
-     - none
-     - none
-   * - router violations
-     - 0
-     - 0
-   * - tightest path
-     - ``scan_in[3]`` into its first scan flop, through five hold buffers
-     - ``mac_ready`` into the enable of the MAC output clock gate, +28 ps
-
-The figures are the sign-off command's slack, electrical and clock checks
-on each final DEF (run records Session engine routing and Frame builder
-routing), except the worst data transition, which is the flow's on its own
-extraction. Both runs used the SRAMs' typical-only view, so every path
-through an SRAM is an estimate. The engine's first scan flop behind
-``scan_in[3]`` sits behind a clock gate 34 ps earlier than the register from
-which sign-off counts the port delays, so its hold repair takes five
-buffers, and its setup then keeps only 2.1 ps. The builder's MAC output
-clock gate drives a gated tree of its own and is clocked 150 to 180 ps
-before the mean flop, which takes that much from the ``mac_ready`` path.
-
-The whole sign-off runs on the routed partitions gave SIGNOFF PASS, with 27
-checks passed for the engine and 28 for the builder:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - figure of the whole sign-off run
      - engine
      - builder
+     - top
    * - worst setup slack at SS
-     - +2.1 ps
-     - +32.6 ps
+     - +64.3 ps
+     - +32.3 ps
+     - +35.1 ps
    * - worst hold slack at FF
-     - +10.0 ps
-     - +8.5 ps
+     - +9.2 ps
+     - +13.8 ps
+     - +11.3 ps
    * - timed endpoints
-     - 12,106
-     - 49,444
-   * - power
-     - 28.1 mW
-     - 52.2 mW
-   * - die area
-     - 11,322 um\ :sup:`2`
-     - 32,814 um\ :sup:`2`
-   * - core area
-     - 10,969 um\ :sup:`2`
-     - 32,202 um\ :sup:`2`
-   * - cell area
-     - 2,431 um\ :sup:`2`
-     - 8,846 um\ :sup:`2`
-   * - synthesized cells, the sign-off command's count
-     - 12,620
-     - 38,853
+     - 14,843
+     - 60,487
+     - 41,593
+   * - cell area, the level's own cells
+     - 2,490 um\ :sup:`2`
+     - 8,740 um\ :sup:`2`
+     - 4,337 um\ :sup:`2`
    * - wire length
-     - 145,308 um
-     - 736,949 um
-   * - bench figure
-     - 1 descriptor a cycle
-     - latency 11 cycles, 1 beat a cycle
+     - 143,634 um
+     - 724,904 um
+     - 223,524 um
 
-The power of both rests on the SRAMs' typical-only model and is an
-estimate. Their DRC deck ran on a sample of windows (36 of 130 in the
-engine, 72 of 357 in the builder) and found no violation outside the rules
-that stock blocks also break.
-
-The top is routed on its second floorplan with no router violation (run
-record Top routing). Sign-off's slack, electrical and clock groups read a
-worst setup slack of +40.9 ps at SS, from ``mac_data[165]`` of the builder
-to its top pin, a worst hold slack of +10.3 ps at FF and no pin over its
-transition limit. The flow's own report reads -26.6 ps on the same path,
-because it counts the port budget from another reference register. The
-project's own flat timing (``make check-flat-timing``), which reads each
-partition's netlist and parasitics under its instance, finds the engine's
-``scan_in[3]`` path 0.8 ps short with the flow's parasitics, where sign-off
-reads +2.1 ps with its own extraction. Across the levels the same flat
-run reads +18.8 ps of setup at SS and +7.5 ps of hold at FF on the final
-top. The top's whole sign-off run is recorded in ``runs/signoff/``.
+Every path through an SRAM rests on its typical-only view, so its slack is
+an estimate. The DRC deck ran on a sample of windows (36 of 130 in the
+engine, 72 of 357 in the builder, 194 of 968 in the top) and found no
+violation outside the rules that stock blocks also break. The project's
+own flat timing (``make check-flat-timing``), which reads each partition's
+netlist and the parasitics of its whole run under its instance, reads
++54.3 ps of setup at SS and +11.3 ps of hold at FF across the levels of
+A0. The figures of B0 and C0, and those of every mode and corner, are in
+the run record Timing summary.
 
 Clock tree
 ==========
@@ -1768,9 +1724,10 @@ through every buffer, inverter and clock gate to the register and SRAM
 clock pins, flat through the partitions, and judges every net of that
 network at SS. It runs at the slow corner only, because every clock net is
 faster at FF (worst of release 1.0: engine 36.4 ps, builder 48.9 ps). In
-the release run of 1.1 no net of any level is over 60 ps in either
-revision. The worst are 51.8 ps at the top, 55.7 ps in the engine
-and 58.1 ps in the builder.
+the release run of 1.5 no net of any level is over 60 ps in any revision.
+The worst are 52.9 ps in the engine, 53.5 ps in the builder and 54.2 ps at
+the top in A0 and B0, and 59.3 ps in the C0 engine, which the C0 top
+carries in each engine.
 
 Power grid
 ==========
@@ -1785,26 +1742,35 @@ typical 0.7 V). The power estimate takes 3 mW for every ``fakeram_256x128``
 (12 mW per engine) and 2 mW for every ``fakeram7_64x256`` (16 mW in the
 builder), and is an estimate because the SRAM models are typical-only.
 
-The whole sign-off runs of the routed partitions give, at TT with the
-activity of one bench run each:
+The whole sign-off runs of release 1.5 give, at TT with the activity of
+one bench run each:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
    * - figure
      - engine
      - builder
-   * - static IR drop, VDD and VSS
-     - 0.71%, 0.63%
-     - 0.63%, 0.76%
+     - top
+   * - activity
+     - ``bank_hazard``
+     - ``latency``
+     - ``workload``, 544 Gb/s
+   * - static IR drop, the worse rail
+     - 0.73% of 1%
+     - 0.49% of 1%
+     - 1.77% of 2%
    * - power
-     - 28.1 mW (``bank_hazard``)
-     - 52.2 mW (``latency``)
+     - 28.0 mW
+     - 52.5 mW
+     - 169.5 mW
 
-The drops are within the 1% share. Drop and power rest on the SRAMs'
-typical-only figures and are estimates. The top's IR drop and power are not
-yet measured.
+The top's figure counts each partition with the power of its own run
+(164.5 mW for the five), so the top's own logic takes 5.0 mW at the
+workload. The drops are within their shares, and the top's added to the
+largest partition drop, the engine's, gives 2.50% of the 3%. Drop and
+power rest on the SRAMs' typical-only figures and are estimates.
 
 B0 stepping
 ===========
@@ -1817,9 +1783,9 @@ removes, resizes or moves, as the sign-off command's frozen check gives
 them, over the A0 layout's placed instances without filler and tap cells.
 Fill is taken out and put back around every changed cell, and taps are
 fixed by the floorplan, so neither is a cell that the ECO chooses to
-change. The rebuilt A0 layouts hold 17,571 such instances in an engine,
-60,189 in the builder and 22,169 in the top, so the ECO may change about
-527, 1,805 and 665 of them.
+change. The A0 layouts of release 1.5 hold 18,193 such instances in an
+engine, 60,228 in the builder and 22,169 in the top (the sign-off command's
+placed cells), so the ECO may change about 545, 1,806 and 665 of them.
 
 The ECO runs on a copy of each routed A0 database (``make eco``). It reads
 the A0 constraints followed by the B0 overlay, repairs slew against 90 ps
@@ -1845,8 +1811,8 @@ ECO runs (``make check-b0-counts``): the data nets between 90 and 120 ps
 at SS, and the hold endpoints with 0 to 5 ps of A0 slack at FF. The count
 leaves out every net of the clock network that ``make check-clock-nets``
 traces. The ECO repairs with margins of its own, so it changes more cells
-than the estimate where a net or an endpoint lies just inside the B0 limit. The release run
-gives:
+than the estimate where a net or an endpoint lies just inside the B0
+limit. Release 1.5 gives:
 
 .. list-table::
    :header-rows: 1
@@ -1857,37 +1823,45 @@ gives:
      - builder
      - top
    * - A0 data nets between 90 and 120 ps at SS
-     - none (worst 81.6 ps)
-     - 2 (worst 93.2 ps)
-     - none (worst 75.5 ps)
+     - 1 (worst 91.4 ps)
+     - 2 (worst 93.7 ps)
+     - none (worst 75.8 ps)
    * - A0 hold endpoints under 5 ps at FF
      - none
      - none
      - none
    * - cells added, resized, moved by the ECO
-     - 1, 0, 0
-     - 19, 9, 0
+     - 2, 2, 0
+     - 13, 20, 1
      - 0, 0, 0
    * - share of the A0 instances
-     - 0.006%
-     - 0.05%
+     - 0.022%
+     - 0.056%
      - 0%
    * - B0 worst data transition at SS
-     - 81.6 ps
-     - 83.7 ps
-     - 75.5 ps
+     - 78.7 ps
+     - 83.0 ps
+     - 75.8 ps
    * - B0 setup at SS, hold at FF
-     - +41.3, +6.2 ps
-     - +35.0, +8.1 ps
-     - +50.9, +6.4 ps
+     - +62.6, +4.2 ps
+     - +30.8, +8.8 ps
+     - +35.1, +6.3 ps
 
-The engine's one added buffer mends the one endpoint under the ECO's 6 ps
-hold margin, and the builder's buffers and resized cells bring its slow
-nets and the nets within 5% of the limit under 90 ps. The top needs no
-change. The figures are from the release run of 1.1: the slacks are the
-sign-off command's in the whole B0 runs, and the transitions the own
-check's with the clock network left out (``make check-b0-counts``, run
-record B0 ECO).
+The ECO repairs slew against 90 ps less its 5% margin on the flow's
+extraction, where it finds 2 nets in the engine and 28 in the builder, more
+than the own check counts at the limit itself. The engine's two buffers and
+two resized cells and the builder's 13 buffers, 20 resized cells and one
+moved cell mend them. On the flow's extraction no endpoint of any level
+lies under the ECO's 6 ps hold margin, so the ECO adds no hold buffer, and
+the top needs no change. The slacks are the sign-off command's in the whole
+B0 runs of release 1.5 and the B0 transitions the own check's in its
+release run, with the clock network left out (``make check-b0-counts``).
+The A0 counts and the ECO's changes (``make eco-counts``) were read on the
+rebuild of commit ``c7e6f09``, whose A0 and B0 layouts equal the release
+run's (run record Runs, section Sign-off runs). The shares are over the
+placed instances above; the B0 configurations' share goals still divide by
+17,571 and 60,189, the partitions' counts before the picker repair of
+release 1.4, so the sign-off command records 0.023% and 0.056%.
 
 Revision C0
 ===========
@@ -2788,14 +2762,19 @@ on them; the sign-off command's goals hold the sparse figure.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``93afde2``. The last change of function was at
-commit ``f34d4d6``, in which the top's FIFOs came to store 109 bits an
-entry. Commit ``93afde2`` writes each FIFO entry of the top as a register of
-its own and the distributor's credit counters as a packed array, because the
-sign-off command's RTL check inferred both as memories that no library maps.
-It changes no function, and all twelve top bench runs pass on it. A later
-RTL change needs a written reason: a failing test, a finding of a design
-review, or a sign-off or layout report that shows a fault in the RTL.
+The RTL was frozen at commit ``93afde2``. The last change of function
+before it was at commit ``f34d4d6``, in which the top's FIFOs came to store
+109 bits an entry. Commit ``93afde2`` writes each FIFO entry of the top as a
+register of its own and the distributor's credit counters as a packed
+array, because the sign-off command's RTL check inferred both as memories
+that no library maps, and changes no function. A later RTL change needs a
+written reason: a failing test, a finding of a design review, or a sign-off
+or layout report that shows a fault in the RTL. Two changes followed in
+release 1.4, each for new tests that failed on the RTL before it: commit
+``a548a6e`` mends the ring node (top bench runs ``ring_reset_edge`` and
+``core_reset_request``), and commit ``21c0329`` mends the picker of
+section Bank rule (engine bench runs ``fixed_set`` and ``sparse_states``).
+The RTL has not changed since ``21c0329``.
 
 Netlist checks
 --------------
@@ -2805,10 +2784,9 @@ each level's netlist, shift a pattern through every chain in the simulator
 (``scan-mysid_engine``, ``scan-mysid_builder``, ``scan-mysid_tg``), and
 simulate a reset with four-state values to show that no control output is
 unknown after it (``reset-mysid_engine``, ``reset-mysid_builder``,
-``reset-mysid_tg``). They pass on the routed engine and builder and on the
-top placed on its first floorplan, with the chains of section Clocks, resets
-and modes and every scan flop on exactly one chain. Every control output of
-a partition is known from the second cycle after reset, and at the top
+``reset-mysid_tg``). They pass on the routed netlists of every level, with
+the chains of section Clocks, resets and modes and every scan flop on
+exactly one chain. Every control output of a partition is known from the second cycle after reset, and at the top
 ``cmd_ready`` from the third and the ``mac_*`` outputs from the fifth. Each
 check fails on its broken copy (``scan-fault``, a chain cut at its 101st
 flop, and ``reset-fault``, a ``desc_valid`` register without its reset).

@@ -604,6 +604,15 @@ run's SHA-256, with the own check of the top's clock nets on the same
 extraction. It gives the partitions' clock skew and the top's port skew,
 which the release run's excerpts do not hold.
 
+``runs/signoff/layout_counts.txt`` holds the cell counts, utilization,
+B0 change estimates, ECO changes and scan chains of the A0 and B0 levels on
+a second rebuild of the same layouts (``make layouts`` and ``make eco`` on
+commit ``89e50ed``, whose layout inputs equal those of ``c7e6f09``), whose
+final layouts again have the release run's SHA-256. It gives the counts
+that the specification's sections Levels and sizes, Clocks, resets and
+modes, Floorplan and B0 stepping state for release 1.5, and the scan
+chains, ECO changes and command-input hold of the integration notes.
+
 ``runs/signoff/descriptor_count.txt`` holds the sign-off command's bench
 check of the top bench with its ``descriptor_count`` run, on commit
 ``261d375`` in A0 and C0, and on copies of ``320d845`` and ``261d375``

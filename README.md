@@ -72,7 +72,9 @@ partitions' clock skew and the top's port skew in the specification
 (section Clock tree) come from the sign-off command's clocks check on a
 rebuild of `c7e6f09` whose final layouts have the release run's SHA-256
 (`runs/signoff/clock_rebuild.txt`), since the release run's excerpts do
-not hold them.
+not hold them. Likewise the cell counts, scan chains, B0 change estimates
+and ECO changes that the specification gives for release 1.5 were read on
+a second rebuild with the same SHA-256 (`runs/signoff/layout_counts.txt`).
 
 The summary reads "NOT SIGNED OFF: 0 failed, 3 open". Open, each a row of `signoff/pending`:
 the C0 engine's and top's whole runs (die area) and the C0 engine's
@@ -161,9 +163,10 @@ C0, with B0's limits. The builder is B0's.
 | scan shift through every chain, four-state reset | pass | pass | pass | `make scan-mysid_engine REVISION=c0` and the others |
 | synthesized cells, power at the workload (estimate) | 25,240 / 20,000 ceiling | 15,154, 28.4 mW | 14,283 (the top's own), 171.2 mW | whole runs |
 
-`CONNECTIONS` stays at 1,024: the engine synthesizes to about 12,600 cells
-at 1,024 connections and 8,400 at 512, so no setting in the accepted range
-reaches the 20,000-cell estimate, and the design is not padded to reach it.
+`CONNECTIONS` stays at 1,024: the engine synthesizes to about 13,100 cells
+at 1,024 connections, and had about 8,400 at 512 in a synthesis before the
+picker repair of release 1.4, so no setting in the accepted range reaches
+the 20,000-cell estimate, and the design is not padded to reach it.
 The builder exceeds its estimate and stays under the specification's
 ceiling, which applies to synthesized cells.
 
@@ -234,6 +237,24 @@ Since release 1.5, at commit `261d375` (not in a release run):
   builder's `desc_credit` reset that the specification answers (section
   Verification, top 8 and top 18), and its
   coverage read 100% of lines and 99.8% of branches.
+
+Since release 1.5, documents alone (not in a release run):
+
+- The specification, the integration notes and the design review table
+  give release 1.5's figures where they gave those of earlier layouts:
+  cell counts, scan chains, utilization, the whole runs' timing, power and
+  IR drop, clock nets, insertion and skew, and the B0 ECO's changes, read
+  from the release run's excerpts or from rebuilds whose final layouts
+  equal the release run's (`runs/signoff/layout_counts.txt`,
+  `runs/signoff/clock_rebuild.txt`). The specification's section RTL
+  freeze names the two RTL changes of release 1.4. Two hand-off figures
+  changed: the engine chains are 539, 539, 539, 539 and 538 flops, the
+  first four inverted at `scan_out`, where the integration notes gave 538
+  and 534 flops and every engine chain true; and the top registers' mean
+  clock arrival after the `clk` pin is 475, 342 and 266 ps at SS, TT and
+  FF, where they gave release 1.2's 450, 326 and 256 ps. The interface
+  budgets' wire figures and the builder's clock lag are still those of the
+  release run of 1.0, and the specification says so.
 
 Closed in release 1.5:
 
@@ -364,6 +385,13 @@ Weaknesses:
   at a corner between them, or with the flavours apart in their own
   process spread, the partitions' insertions can lie further apart than
   at either signed corner, and nothing here measures that.
+- The B0 configurations' ECO-share goals divide by fixed counts of the A0
+  layouts, and those of the engine and the builder (17,571 and 60,189) are
+  the counts before the picker repair of release 1.4; the A0 layouts of
+  release 1.5 hold 18,193 and 60,228 (`runs/signoff/layout_counts.txt`).
+  The recorded shares, 0.023% and 0.056%, are therefore not the true
+  0.022% and 0.056%; both are far under the 3% limit. The configurations
+  were not changed, since that needs the B0 whole runs again.
 - The flat own checks of the top take 4 to 13 minutes each in the timer.
 - No run carries any counter into its upper half. The largest counts of
   any run are 32,992 descriptors of engine 2 and 32,992 frames
@@ -443,8 +471,8 @@ Open:
 - Not met, a row of `signoff/pending`: the C0 engine's cells fill 65.3% of
   its rows after placement, against the 54% target within 3 points (`make
   check-utilization REVISION=c0`; 63.7% before the repairs of release
-  1.4). The plan keeps the B0 outline, sized for A0's 51.9%, and C0
-  synthesizes to 15,154 cells against A0's 13,135, where the plan estimated
+  1.4). The plan keeps the B0 outline, which A0 filled 51.9% in release
+  1.3.1 and fills 53.8% in release 1.5, and C0 synthesizes to 15,154 cells against A0's 13,135, where the plan estimated
   about 800 more. Three forms missed: the combinational picker of the
   plan's rule placed 65.1%, the combinational picker with the fair
   pass-over missed 700 ps at synthesis, and the registered one built here
